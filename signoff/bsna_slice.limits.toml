@@ -1,0 +1,23 @@
+# Aligner slice partition, placed four times
+kind  = "block"
+kit   = "asap7"
+cells = 36000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer        = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.025]

@@ -1,0 +1,82 @@
+# ============================================================================
+# bsna_slice.toml
+# Sign-off configuration of the aligner slice
+# ============================================================================
+
+include  = "signoff/bsna_slice.limits.toml"
+design   = "designs/bsna_slice.json"
+patience = 2
+
+[files]
+synth = "build/slice/results/asap7/bsna_slice/base/1_2_yosys.v"
+odb   = "build/slice/results/asap7/bsna_slice/base/6_final.odb"
+gds   = "build/slice/results/asap7/bsna_slice/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/slice/bsna_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/slice/bsna_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, version 1
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 2
+
+[[timing.port]]
+name      = ["lane_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.250]
+
+[[timing.port]]
+name      = ["rd_*", "cnt_req", "cnt_lane*", "cnt_id*", "cnt_clear", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["aln_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["cnt_ack", "cnt_data*"]
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement by the flow's own script"

@@ -1,0 +1,24 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_L.sv
+// Simulation model of the kit's clock gate cell
+// ============================================================================
+
+// The enable latch is transparent while CLK is low, as in the cell's
+// statetable, so an enable registered on the rising edge gates the next one.
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
