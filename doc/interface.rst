@@ -51,7 +51,8 @@ Port                Dir  Width  Clock       Description
 ``scan_out``        out  60     --          scan chain outputs
 ==================  ===  =====  ==========  =========================================
 
-Bits of ``rx_bsn`` above TAG_WIDTH (32) are not read. Words of ``rx_data``
+Bits of ``rx_bsn`` above TAG_WIDTH (32) are not read. ``ref_sop`` and
+``ref_bsn`` are read only with ``ref_valid``. Words of ``rx_data``
 and ``rx_bsn`` are read only where ``rx_valid`` is high, and ``rx_sop`` and
 ``rx_eop`` only with ``rx_valid``.
 
@@ -147,7 +148,8 @@ For read word w of block r each lane gives:
 The shared ``out_valid``, ``out_sop`` and ``out_bsn`` follow the reference
 stream: ``out_valid`` is high for each read word, ``out_sop`` with word 0, and
 ``out_bsn`` carries r (all 64 bits) on every word of the block. While
-``out_valid`` is low, ``out_sop``, ``out_data`` and ``out_filler`` are low.
+``out_valid`` is low, ``out_sop``, ``out_data`` and ``out_filler`` are low, and
+``out_bsn`` is not defined.
 Output lane j carries input lane map[j] (section 4).
 
 2.3 Latency
@@ -157,31 +159,31 @@ The reference start word sampled at edge t gives ``out_sop`` and the first
 aligned word after edge t+8, so a testbench samples them at edge t+9. The
 latency is 9 cycles, the same for every lane and every lane map.
 
-=====  =========  ==============================  ===================================================
-Edge   Level      Register                        Work before the edge
-=====  =========  ==============================  ===================================================
-t      top        reference input register        pins to flops
-t+1    top        pacer                           r = BSN - depth, word index, read valid and start
-t+2    slice      read command register (E3)      broadcast to four slices
-t+3    slice      SRAM read address, tag hit (E4) tag read by entry, compare, window clear, address
-t+4    SRAM       SRAM internal (E5)              SRAM samples address and read enable
-t+5    slice      slice output register (E6)      SRAM data, bank select, filler select
-t+6    crossbar   crossbar input register (E7)    slice to crossbar
-t+7    crossbar   crossbar output register (E8)   16:1 select by the lane map
-t+8    top        output staging register (E9)    crossbar to output pins
-=====  =========  ==============================  ===================================================
+=====  =========  ================================  ===================================================
+Edge   Level      Register                          Work before the edge
+=====  =========  ================================  ===================================================
+t      top        reference input register (E1)     pins to flops
+t+1    top        pacer (E2)                        r = BSN - depth, word index, read valid and start
+t+2    slice      read command register (E3)        broadcast to four slices
+t+3    slice      SRAM read address, tag hit (E4)   tag read by entry, compare, window clear, address
+t+4    SRAM       SRAM internal (E5)                SRAM samples address and read enable
+t+5    slice      slice output register (E6)        SRAM data, bank select, filler select
+t+6    crossbar   crossbar input register (E7)      slice to crossbar
+t+7    crossbar   crossbar output register (E8)     16:1 select by the lane map
+t+8    top        output staging register (E9)      crossbar to output pins
+=====  =========  ================================  ===================================================
 
 The write path of each lane runs beside it, counted from the edge w at which
 a lane word is sampled at the top input.
 
-=====  =========  ==============================  ===================================================
-Edge   Level      Register                        Work before the edge
-=====  =========  ==============================  ===================================================
-w      top        lane input register (W1)        pins to flops
-w+1    slice      lane input register (W2)        top to slice
-w+2    slice      tag table and SRAM write (W3)   window and duplicate check, tag update, address
-w+3    SRAM       SRAM internal (W4)              SRAM samples write address, data and enable
-=====  =========  ==============================  ===================================================
+=====  =========  ================================  ===================================================
+Edge   Level      Register                          Work before the edge
+=====  =========  ================================  ===================================================
+w      top        lane input register (W1)          pins to flops
+w+1    slice      lane input register (W2)          top to slice
+w+2    slice      tag table and SRAM write (W3)     window and duplicate check, tag update, address
+w+3    SRAM       SRAM internal (W4)                SRAM samples write address, data and enable
+=====  =========  ================================  ===================================================
 
 The tag state written at W3 is read by the tag compare that is registered at
 E4, so a block whose end word is sampled at edge w_end is read as valid by a
@@ -235,7 +237,8 @@ valid on one tag entry                  then the abort of the lane's open block 
 Start word inside an open block         the open block is aborted. The start word is judged against the
                                         state before the edge, in which the aborted block's entry still
                                         counts as filling, so a restart of the same BSN is a duplicate.
-Duplicate against a filling entry       the duplicate is dropped and counted, the filling block goes on.
+Duplicate against a filling entry       a lane has one open block, so this is a restart inside it: the open
+                                        block is aborted and the start word rejected, and dropped adds 2.
 Counter increment and clear             the read returns the count before the edge, and the counter
                                         restarts at the increment of that same cycle, so no event is lost.
 Apply and counter request in flight     independent handshakes. Either may finish first, neither waits.
@@ -253,7 +256,9 @@ APPLY or COUNTER_CMD while busy         ignored, and the register keeps its valu
 3. Counters
 ===========
 
-Each lane has three 32-bit counters that saturate at 2^32-1.
+Each lane has three 32-bit counters that saturate at 2^32-1. They belong to
+the receive lanes, ahead of the lane map. Lost and filler count at E4 of the
+read word, and dropped at W3 of the lane word.
 
 =====  ==========  ===================================================================
 Id     Name        Counts
@@ -292,6 +297,7 @@ for node 0x01 the aligner sets the ack bit of the header. On a read it replaces
 the two data words with the register's value. On a write the data words pass
 unchanged and the register is written at the edge that takes the low half.
 An undefined register reads as 0 and ignores writes, and its frame is acked.
+Register bits that no field uses read 0.
 
 4.2 Registers
 -------------
@@ -358,8 +364,10 @@ synchronizer, the reset stage and the flush of zeros through the output
 pipeline. Counting as edge 1 the first rising edge of ``clk`` that samples
 ``rst_n`` high, the synchronizer passes it at edges 1 and 2 and the reset
 stage at edge 3, so lane and reference words are sampled from edge 4 on. A
-start word at edge 4 is accepted or rejected like any other, and every input
-sampled at edges 1 to 3 is ignored.
+start word at edge 4 is judged like any other, and every input sampled at
+edges 1 to 3 is ignored. Since a main reset removes the window, such a start
+word is rejected and counted as dropped, while one sampled at edge 3 is not
+counted at all.
 
 5.2 Ring reset
 --------------

@@ -44,22 +44,22 @@ load_ff   = 2
 [[timing.port]]
 name      = ["lane_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.250]
+input_ns  = [0.0, 0.595]
 
 [[timing.port]]
 name      = ["rd_*", "cnt_req", "cnt_lane*", "cnt_id*", "cnt_clear", "rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.500]
+input_ns  = [0.0, 0.700]
 
 [[timing.port]]
 name      = ["aln_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.605]
 
 [[timing.port]]
 name      = ["cnt_ack", "cnt_data*"]
 modes     = ["func"]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.645]
 
 [[timing.port]]
 name      = ["scan_in*"]

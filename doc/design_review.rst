@@ -1,0 +1,160 @@
+========================================
+Astilbe-BSNA stream aligner: plan review
+========================================
+
+The plan of the aligner was reviewed before any design work, against the
+statement of work alone. The review worked concrete cases through the plan
+step by step: areas and pin counts against the floorplan, timing budgets
+across the boundaries and corners, the clock and power plans, and the
+design's own hazards. Only faults that could be shown with a failing case
+were kept. The plan was then fixed, and the specification and the interface
+specification give the result.
+
+Later work that changes the architecture is reviewed in the same way, and
+its findings are added to this table.
+
+1. Findings
+===========
+
+Each finding is listed below with its failing case, its severity, the fix
+now in the plan and the run that covers it. A run named ``+test=NAME`` is a
+run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The tag was written only at the 32nd word. A copy of a block whose
+       start word follows the original's by one cycle was judged at W3
+       before the original's tag existed, so it was accepted. The original's
+       set and the copy's clear then met on one entry, and at depth 1 the
+       on-time original went out as 32 filler words. A truncated copy lost
+       the original at any depth.
+     - serious
+     - An accepted start word writes its tag with the state filling at W3. A
+       start word whose tag is held as filling or valid is a duplicate and
+       is dropped (interface specification, sections 2.1 and 2.5).
+     - ``+test=duplicate_next_cycle``, whole and truncated copies at depths
+       1 and 6. ``make model`` (pipeline model).
+   * - R2
+     - Entries were cleared only by a new write. A lane that stopped kept
+       its valid entries, and after 2^TAG_WIDTH blocks (122 s at 32 bits)
+       the read BSN's low bits matched them again, so eight stale blocks
+       left without the filler flag.
+     - serious
+     - At every read start word, each entry whose tag is not the BSN of the
+       window that maps to it returns to empty, filling entries included.
+     - ``+test=lane_stop_bsn_wrap``, in which a lane stops and the reference
+       BSN then jumps by 2^TAG_WIDTH, expecting filler. ``make model`` (slot
+       model at a small tag width).
+   * - R3
+     - The counter select and clear were part of the applied configuration,
+       so a counter read forced an apply of a half-written lane map.
+     - minor
+     - Counter requests use their own handshake through COUNTER_CMD, and a
+       clear acts once (interface specification, section 4.4).
+     - ``+test=counter_read_during_map``, reading counters while the map is
+       half written and while an apply is in flight.
+   * - R4
+     - Depth raised from 4 to 6 while a lane ran 2 blocks early. Block 102
+       was accepted into the slot of block 94, whose old tag stayed until the
+       32nd word. The read of 94 then matched the stale tag, and the last
+       words of block 102 left unflagged as block 94.
+     - serious
+     - The tag is written at the start word with the state filling. The read
+       start requires the state valid, and once a word is filler the rest of
+       the block is filler. The passing window also empties the entry.
+     - ``+test=depth_raise_early_lane``, with that depth change and lane
+       skew. ``make model`` (slot model).
+   * - R5
+     - A ring reset arrived while the main side held a counter answer. After
+       the reset the ring either took an answer it had not asked for, with
+       the wrong lane, or ignored it while the main side waited forever.
+     - serious
+     - On the synchronized ring reset the main side of both handshakes
+       returns to idle. Counter ready is set only by an answer to a request
+       written after the reset (interface specification, section 5.2).
+     - ``+test=ring_reset_in_handshake``, with the ring reset in each cycle
+       of a counter read and of an apply, then an access right after the
+       reset.
+   * - R6
+     - The partitions registered the reset while the top did not, so a
+       start word taken by a W1 register in its first cycle out of reset
+       reached a slice that was still in reset and was lost.
+     - minor
+     - The main reset reaches every level through the same number of
+       register stages (interface specification, section 5.1).
+     - ``+test=start_after_main_reset``, with a start word in the first cycle
+       after the main reset ends.
+   * - R7
+     - After a ring reset the ring registers held their reset values while
+       the main domain kept the old map, so an apply that was meant to change
+       only the depth also applied the identity map.
+     - minor
+     - An apply copies every field, and STATUS bit 3 shows that a ring reset
+       came after the last apply.
+     - ``+test=ring_reset_depth_apply``, with a ring reset, a depth write and
+       an apply.
+   * - R8
+     - The SRAM view charges 1.345 pJ on each edge of each clock pin, so two
+       ungated clock pins make an SRAM 6 mW, not 3 mW, and the IR shares had
+       been sized on half the current.
+     - serious
+     - ``rclk`` and ``wclk`` are each behind a clock gate enabled by the
+       bank's read or write enable.
+     - Sign-off power on ``+test=workload``, with the power of each SRAM
+       instance read from power/instances.tsv against 3 mW.
+   * - R9
+     - The cores had been sized from unbuffered cell counts. Hold buffers at
+       the SRAM inputs and 8 to 24% growth by routing put the slice at 59 to
+       64% against 54%.
+     - serious
+     - Cores are sized from the synthesized area times 1.2 plus the SRAMs
+       (slice 143 by 69 µm, crossbar about 6,600 µm²).
+     - Sign-off placement utilization at the first placement and on the
+       routed database of each level.
+   * - R10
+     - With lane-ordered pins, a crossbar 36 µm high has about 984 horizontal
+       tracks on its centre line, and a map of j to j+8 needs 1,040 wires
+       across it.
+     - serious
+     - Crossbar about 110 by 60 µm (1,640 tracks), die about 628 by 157 µm.
+     - Global route of the crossbar with no overflow, congestion map kept in
+       runs/.
+   * - R11
+     - The outer slices' 520 bits had to move up to 190 µm sideways through
+       the 12 µm channel, which has about 578 tracks and also carries the
+       pacer broadcast, the counter bus and the clock trunk.
+     - serious
+     - Lanes 0 to 3 and 12 to 15 come down the west and east regions and
+       enter the crossbar from its sides.
+     - Global route of the top with no overflow, congestion map kept in
+       runs/.
+   * - R12
+     - A trunk of 300 ps and 250 ps inside a partition reach 577.5 ps with the
+       5% derate, which leaves 12.5 ps of the 590 ps, and the skew had no
+       split between the levels.
+     - minor
+     - Trunk 280 ps and partition 240 ps (546 ps derated, 44 ps left), skew
+       split as 40, 30 and 30 ps.
+     - The project's flat insertion and skew script on the routed design.
+   * - R13
+     - The SRAMs block M1 to M3, and the crossbar routes signals on M6, so
+       the straps planned there could not be built.
+     - minor
+     - M5 straps over the SRAMs, and only M7 straps over the crossbar.
+     - Sign-off grid and ir at each level.
+   * - R14
+     - At depth 1 the plan gave no write-path stage table and no definition
+       of on time, so depth 1 could not be shown to work.
+     - minor
+     - The interface specification gives the write path's stages (section
+       2.3) and the last on-time end word at each depth (section 2.4).
+     - ``+test=on_time_limit``, with the end word at that edge and one edge
+       later, at depths 1 and 6.

@@ -1,0 +1,213 @@
+==================================================
+Astilbe-BSNA stream aligner: integration notes
+==================================================
+
+The aligner ``bsna_top`` is a hard block of about 628 µm by 157 µm that sits
+between the station's receive links and the beamformer adder chain. It takes
+16 lanes of 64-bit words at 1.125 GHz, aligns them to the chip's reference
+stream and gives 16 aligned lanes with one shared valid, start and BSN. It is
+configured over a 16-bit register ring on its own clock. The behaviour at the
+ports is given in the interface specification, and the implementation in the
+specification.
+
+1. Block
+========
+
+The block's outline and layers are listed below.
+
+===================  ==================================================
+Item                 Value
+===================  ==================================================
+Outline              about 628 µm by 157 µm, origin at the south-west
+Signal layers        M1 to M7
+Supply layers        M8 and M9 mesh, VDD and VSS, one domain
+Cells as placed      about 105,000 and 32 SRAMs
+Kit                  ASAP7
+===================  ==================================================
+
+The block uses every metal layer over its area, so the chip routes nothing
+across it. The supply mesh on M8 and M9 is fed at bump positions over the
+block, and the block keeps its static IR drop within 3% of the supply from
+those bumps. The SRAMs are estimated at 96 mW for the 32 instances, from
+their typical-only view, and the block's total comes from the sign-off power
+run on the workload.
+
+2. Ports
+========
+
+The ports are grouped by interface below, with the edge on which they lie.
+Lane i occupies bits 64i+63 to 64i of every 1024-bit bus and bit i of every
+16-bit bus, and lanes lie in lane order from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 8 32
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+   * - Receive lanes
+     - ``rx_valid[15:0]``, ``rx_sop[15:0]``, ``rx_eop[15:0]``,
+       ``rx_data[1023:0]``, ``rx_bsn[1023:0]``
+     - 2,096
+     - north, x = 10 to 618 µm, lane order
+   * - Main clock
+     - ``clk``
+     - 1
+     - north, centre (x = 314 µm)
+   * - Aligned output
+     - ``out_valid``, ``out_sop``, ``out_bsn[63:0]``, ``out_data[1023:0]``,
+       ``out_filler[15:0]``
+     - 1,106
+     - south, x = 160 to 468 µm, lane order
+   * - Reference
+     - ``ref_valid``, ``ref_sop``, ``ref_bsn[63:0]``
+     - 66
+     - west
+   * - Control ring
+     - ``ring_in_data[15:0]``, ``ring_in_frame``, ``ring_out_data[15:0]``,
+       ``ring_out_frame``
+     - 34
+     - west
+   * - Ring clock and resets
+     - ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - 3
+     - west
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[59:0]``, ``scan_out[59:0]``
+     - 122
+     - west
+
+The bits of each lane's ``rx_bsn`` above TAG_WIDTH (32) are not read, and
+lane words are read only where ``rx_valid`` is high.
+
+3. Clocks
+=========
+
+The block needs the two clocks below. They are asynchronous to each other,
+and the block crosses between them itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Clock
+     - func
+     - shift
+     - Notes
+   * - ``clk``
+     - 889 ps (1.125 GHz)
+     - 10 ns
+     - Insertion delay is at most 590 ps from the port to every register
+       and SRAM, and skew at most 100 ps. The link receivers and the adder
+       chain are balanced to the same insertion.
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - Reaches only the ring node.
+
+The block is timed with 25 ps of setup and 8 ps of hold uncertainty on both
+clocks.
+
+4. Resets
+=========
+
+Both resets are active low and may be asserted at any time, without regard
+to the clocks. Each domain can be reset alone while the other runs, with the
+effects given in the interface specification, section 5. Each clock must run
+during its reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 48
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - After release
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+     - Lane and reference words are sampled from the fourth ``clk`` edge
+       that samples ``rst_n`` high. The output stays invalid until an apply
+       with enable set.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 8 ``ring_clk`` cycles
+     - The first frame may start at the third ``ring_clk`` edge after
+       ``ring_rst_n`` rises.
+
+5. Modes and scan
+=================
+
+The mode is set by two pins, which are held constant in each mode.
+
+========  ===========  =============  ==============================================
+Mode      ``scan_en``  ``test_mode``  Use
+========  ===========  =============  ==============================================
+func      0            0              operation
+shift     1            1              scan shift at 100 MHz on both clocks
+========  ===========  =============  ==============================================
+
+The block has 60 scan chains, each at most 350 flops long, on ``scan_in``
+and ``scan_out``. Bits 0 to 39 are the four slices (10 chains each), bits 40
+to 47 the crossbar, bits 48 to 58 the top's ``clk`` domain and bit 59 its
+``ring_clk`` domain. Every flop is a scan flop, and no chain crosses a clock
+domain.
+
+6. Timing budgets at the ports
+==============================
+
+The block's port budgets are listed below for the func mode. Each counts
+from the mean clock arrival at the block's registers, so with the receivers
+and adder chain balanced to the same insertion a budget is the share of the
+period that the chip outside the block may use.
+
+============================  ==========  ==========  ==========  ============
+Ports                         Direction   Max delay   Min delay   Clock
+============================  ==========  ==========  ==========  ============
+``rx_*``                      input       470 ps      0           ``clk``
+``ref_*``                     input       330 ps      0           ``clk``
+``out_*``                     output      360 ps      0           ``clk``
+``ring_in_*``                 input       4.0 ns      0           ``ring_clk``
+``ring_out_*``                output      4.0 ns      0           ``ring_clk``
+============================  ==========  ==========  ==========  ============
+
+In the shift mode ``scan_in`` and ``scan_out`` are budgeted at 4.0 ns in and
+out on the 10 ns clocks.
+
+7. Hand-off views
+=================
+
+The views below are built by make from the block's own checkout for every
+level (``bsna_slice``, ``bsna_xbar`` and ``bsna_top``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - View
+     - Format
+     - Contents
+   * - Layout
+     - GDS
+     - The routed layout, with the partitions and SRAM abstracts merged at
+       the top.
+   * - Abstract
+     - LEF
+     - Outline, pins with their layers and edges, and obstructions.
+   * - Timing model
+     - Liberty
+     - One file for each corner (slow, fast and typical), each written with
+       that corner alone loaded.
+   * - Netlist
+     - Verilog
+     - The final netlist with scan.
+   * - Parasitics
+     - SPEF
+     - One file for each corner, extracted from the final layout.
+   * - Constraints
+     - SDC
+     - One file for each mode (func and shift), with the clocks, case
+       analysis and port budgets.
