@@ -228,7 +228,7 @@ Requests                                Outcome
 ======================================  ===============================================================
 SRAM read and write of one address      the read returns the word stored before the edge. The aligner
                                         never does this, since a slot is read only while its entry is
-                                        valid and written only while it is filling.
+                                        valid and written only while its block is open.
 Start, abort, window clear and set      one entry, one edge: an accepted start wins (filling, new tag),
 valid on one tag entry                  then the abort of the lane's open block (empty), then the
                                         window clear (empty), then the set (valid). Every decision is
@@ -257,8 +257,9 @@ APPLY or COUNTER_CMD while busy         ignored, and the register keeps its valu
 ===========
 
 Each lane has three 32-bit counters that saturate at 2^32-1. They belong to
-the receive lanes, ahead of the lane map. Lost and filler count at E4 of the
-read word, and dropped at W3 of the lane word.
+the receive lanes, ahead of the lane map. A lost or filler event decided at
+E4 of a read word reaches its counter at the next edge (E5), and a dropped
+event decided at W3 of a lane word at the next edge (W4).
 
 =====  ==========  ===================================================================
 Id     Name        Counts

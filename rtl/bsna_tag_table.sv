@@ -1,0 +1,99 @@
+// ============================================================================
+// bsna_tag_table.sv
+// Eight lane entries of tag and state
+// ============================================================================
+
+// Bits 2 to 0 of a BSN select its entry, so an entry stores only tag bits
+// TAG_WIDTH-1 to 3 and its index stands for the rest.
+module bsna_tag_table #(
+  parameter int TAG_WIDTH = bsna_pkg::TAG_WIDTH
+) (
+  input  logic                       clk,
+  input  logic                       rst_q,
+  input  logic                       test_mode,
+
+  // write logic
+  input  logic                       start,
+  input  logic [2:0]                 start_entry,
+  input  logic [TAG_WIDTH-1:3]       start_tag,
+  input  logic                       abort,
+  input  logic [2:0]                 abort_entry,
+  input  logic                       set_valid,
+  input  logic [2:0]                 set_entry,
+
+  // window after the edge
+  input  logic                       window_move,
+  input  logic [TAG_WIDTH-1:3]       window_high,
+  input  logic [7:0]                 window_wraps,
+
+  // entry view
+  output logic [7:0]                 entry_valid,
+  output logic [7:0]                 entry_busy,
+  output logic [7:0]                 entry_in_window,
+  output logic [7:0][TAG_WIDTH-1:3]  entry_tag
+);
+
+  for (genvar index = 0; index < 8; index++) begin : g_entry
+
+    logic start_here;
+    logic abort_here;
+    logic clear_here;
+    logic set_here;
+    logic filling;
+    logic valid;
+    logic tag_clock;
+    logic [TAG_WIDTH-1:3] tag;
+    logic [TAG_WIDTH-1:3] tag_minus_one;
+    logic [TAG_WIDTH-1:3] operand;
+
+    // requests on this entry
+    assign start_here = start && (start_entry == 3'(index));
+    assign abort_here = abort && (abort_entry == 3'(index));
+    assign clear_here = window_move && !entry_in_window[index];
+    assign set_here   = set_valid && (set_entry == 3'(index));
+
+    // state, by priority start, abort, window clear, set valid
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        filling <= 1'b0;
+        valid   <= 1'b0;
+      end else if (start_here) begin
+        filling <= 1'b1;
+        valid   <= 1'b0;
+      end else if (abort_here || clear_here) begin
+        filling <= 1'b0;
+        valid   <= 1'b0;
+      end else if (set_here) begin
+        filling <= 1'b0;
+        valid   <= 1'b1;
+      end
+    end
+
+    // tag
+    bsna_clock_gate u_tag_gate (
+      .clk       (clk),
+      .enable    (start_here),
+      .test_mode (test_mode),
+      .gated_clk (tag_clock)
+    );
+
+    // The gate is the only enable of the tag, so in test mode the tag loads
+    // on every edge. Only scan shift runs in that mode.
+    always_ff @(posedge tag_clock) begin
+      tag <= start_tag;
+    end
+
+    assign entry_valid[index]     = valid;
+    assign entry_busy[index]      = filling || valid;
+    assign entry_tag[index]       = tag;
+
+    // Window membership. An entry below the base's low bits holds a BSN one
+    // above the base's high bits, so its tag minus one is compared. The
+    // decrement works on the stored tag and keeps carries off the new base.
+    assign tag_minus_one          = tag - 1'b1;
+    assign operand                = window_wraps[index] ? tag_minus_one : tag;
+    assign entry_in_window[index] = (operand == window_high);
+
+  end
+
+endmodule
