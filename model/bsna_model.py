@@ -250,6 +250,7 @@ class BsnaModel:
 
         # counters
         self.counters = [[0, 0, 0] for _ in range(LANES)]
+        self.pending_increments = [[0, 0, 0] for _ in range(LANES)]
 
     def _reset_ring(self):
         self.control = CONTROL_RESET
@@ -513,6 +514,9 @@ class BsnaModel:
             read_lane = active["lane"]
             read_id = active["id"]
             value = self.counters[read_lane][read_id] if read_id < 3 else 0
+
+        # events reach their counter one edge after their decision (E5, W4)
+        increments, self.pending_increments = self.pending_increments, increments
 
         # the count restarts at this edge's increment when cleared
         for lane in range(LANES):
