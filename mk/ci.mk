@@ -1,0 +1,43 @@
+# ============================================================================
+# ci.mk
+# Continuous integration and sign-off targets
+# ============================================================================
+
+SIGNOFF      ?= signoff
+LEVELS       := bsna_slice bsna_xbar bsna_top
+FAST_CHECKS  ?= lock,design,bench,mutants
+
+.PHONY: ci signoff-fast signoff-early signoff
+
+# ----------------------------------------------------------------------------
+# Function checks on every level
+# ----------------------------------------------------------------------------
+
+signoff-fast:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only $(FAST_CHECKS) \
+	    --out $(BUILD)/signoff/$$level.fast || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Constraints on the placed slice and the synthesized crossbar and top
+# ----------------------------------------------------------------------------
+
+signoff-early: slice-place xbar-synth top-synth
+	$(SIGNOFF) run signoff/bsna_slice.toml -j $(THREADS) --early $(SLICE_PLACED_ODB) \
+	  --out $(BUILD)/signoff/bsna_slice.early
+	$(SIGNOFF) run signoff/bsna_xbar.toml -j $(THREADS) --early $(XBAR_SYNTH_V) \
+	  --out $(BUILD)/signoff/bsna_xbar.early
+	$(SIGNOFF) run signoff/bsna_top.toml -j $(THREADS) --early $(TOP_SYNTH_V) \
+	  --out $(BUILD)/signoff/bsna_top.early
+
+# ----------------------------------------------------------------------------
+# Whole sign-off, outside CI
+# ----------------------------------------------------------------------------
+
+signoff:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \
+	done
+
+ci: model-test signoff-fast slice-ci signoff-early

@@ -1,0 +1,74 @@
+# ============================================================================
+# bsna_top.toml
+# Sign-off configuration of the aligner top level
+# ============================================================================
+
+include  = "signoff/bsna_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/top/results/asap7/bsna_top/base/1_2_yosys.v"
+odb   = "build/top/results/asap7/bsna_top/base/6_final.odb"
+gds   = "build/top/results/asap7/bsna_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/top/bsna_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/top/bsna_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and hardened partitions
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "bsna_slice"
+lef  = "build/top/views/bsna_slice.lef"
+gds  = "build/slice/results/asap7/bsna_slice/base/6_final.gds"
+lib  = { slow = "build/top/views/bsna_slice_slow.lib", fast = "build/top/views/bsna_slice_fast.lib", typical = "build/top/views/bsna_slice_typical.lib" }
+
+[[macro]]
+name = "bsna_xbar"
+lef  = "build/top/views/bsna_xbar.lef"
+gds  = "build/xbar/results/asap7/bsna_xbar/base/6_final.gds"
+lib  = { slow = "build/top/views/bsna_xbar_slow.lib", fast = "build/top/views/bsna_xbar_fast.lib", typical = "build/top/views/bsna_xbar_typical.lib" }
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads, shift-mode budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement by the flow's own script"

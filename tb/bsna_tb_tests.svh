@@ -1,0 +1,1103 @@
+// ============================================================================
+// bsna_tb_tests.svh
+// Test sequences of the aligner testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Split counter requests
+  // ==========================================================================
+
+  int          request_lane;
+  int          request_id;
+  bit          request_clear;
+  longint      request_low_total;
+  int          request_epoch;
+  longint      request_base;
+  bit          request_uncertain;
+  longint      request_end;
+  int          valid_seen;
+
+  always @(negedge clk)
+    if (out_valid)
+      valid_seen += 1;
+
+  function automatic longint ring_frame_push(logic [15:0] head, logic [31:0] value);
+    longint first;
+    first = ring_pushed;
+    ring_push(1'b1, 1'b1, head);
+    ring_push(1'b1, 1'b1, value[31:16]);
+    ring_push(1'b1, 1'b1, value[15:0]);
+    return first;
+  endfunction
+
+  function automatic logic [31:0] counter_command(int lane, int id, bit clear);
+    return {23'd0, clear, 2'd0, 2'(id), 4'(lane)};
+  endfunction
+
+  // Take the model's bounds, then write COUNTER_CMD (waiting for the frame or not).
+  task automatic do_counter_request(int lane, int id, bit clear, bit wait_frame);
+    sync_bases();
+    if (cnt_busy)
+      do_wait_handshakes(1'b0, 1'b1);
+    request_lane      = lane;
+    request_id        = id;
+    request_clear     = clear;
+    request_low_total = u_ref.count(lane, id);
+    request_epoch     = u_ref.epoch;
+    request_base      = cnt_base[lane][id];
+    request_uncertain = cnt_uncertain[lane][id];
+    if (wait_frame)
+      do_ring_write(REG_CNT_CMD, counter_command(lane, id, clear));
+    else
+      void'(ring_frame_push(HEADER_WRITE | header(1'b1, RING_NODE, REG_CNT_CMD),
+                            counter_command(lane, id, clear)));
+    request_end = ring_pushed;
+  endtask
+
+  task automatic do_counter_answer(output logic [31:0] value);
+    longint high_total;
+    longint before_total;
+    longint low_total;
+    longint base;
+    int     lane;
+    int     id;
+    bit     clear;
+    bit     ok;
+
+    lane      = request_lane;
+    id        = request_id;
+    clear     = request_clear;
+    low_total = request_low_total;
+    base      = request_base;
+    ring_wait_seen(request_end);
+    do_wait_handshakes(1'b0, 1'b1);
+    do_ring_read(REG_CNT_DATA, value);
+    high_total = u_ref.count(lane, id);
+    counters_checked += 1;
+
+    if (id == 3) begin
+      ok = (value == 0);
+    end else if (u_ref.epoch != request_epoch) begin
+      bit before_ok;
+      bit after_ok;
+      sync_bases();
+      before_total = u_ref.count_before_reset(lane, id);
+      before_ok = (value <= before_total - base)
+               && (request_uncertain || (value >= low_total - base));
+      after_ok  = (value <= high_total);
+      ok        = before_ok || after_ok;
+      if (clear && after_ok && value != 0) begin
+        if (before_ok)
+          cnt_uncertain[lane][id] = 1'b1;
+        else
+          cnt_base[lane][id] = value;
+      end
+    end else if (request_uncertain) begin
+      ok = (value <= high_total - base);
+      if (low_total == high_total) begin
+        cnt_base[lane][id]      = clear ? high_total : high_total - longint'(value);
+        cnt_uncertain[lane][id] = 1'b0;
+      end
+    end else begin
+      ok = (value >= low_total - base) && (value <= high_total - base);
+      if (clear)
+        cnt_base[lane][id] = base + longint'(value);
+    end
+    if (!ok)
+      fail($sformatf("counter lane %0d id %0d reads %0d, model gives %0d to %0d", lane, id,
+                     value, low_total - base, high_total - base));
+    reg_cnt_data   = value;
+    cnt_data_known = 1'b1;
+  endtask
+
+  task automatic do_counter_read(int lane, int id, bit clear, output logic [31:0] value);
+    do_counter_request(lane, id, clear, 1'b1);
+    do_counter_answer(value);
+  endtask
+
+  task automatic do_expect_counter(int lane, int id, longint expected, string what);
+    logic [31:0] value;
+    do_counter_read(lane, id, 1'b0, value);
+    directed(value == expected, $sformatf("%s: counter lane %0d id %0d reads %0d, expected %0d",
+                                          what, lane, id, value, expected));
+  endtask
+
+  function automatic logic [63:0] spread_map();
+    logic [63:0] map;
+    for (int j = 0; j < LANES; j++)
+      map[4*j +: 4] = 4'((5 * j + 3) % 16);
+    return map;
+  endfunction
+
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    logic [31:0] value;
+    logic [63:0] map;
+    real         gbps;
+
+    start_up(1'b0);
+    group_begin("workload");
+    map = spread_map();
+    configure(4, 1'b1, map);
+
+    // read BSNs cross a 2^32 boundary at the start
+    next_q = {32'h0000_0001 + 32'($urandom_range(0, 255)), 32'h0000_0002};
+    lanes_default(next_q - 64'd4);
+    lag[0] = -95;
+    lag[1] = 97;
+    lag[2] = 0;
+    lag[3] = 96;
+    lag[4] = -94;
+    for (int l = 5; l < LANES; l++)
+      lag[l] = int'($urandom_range(0, 187)) - 90;
+
+    signature_check = 1'b1;
+    measure_state   = 1;
+    burst(64, 32);
+    measure_state   = 0;
+    signature_check = 1'b0;
+
+    gbps = real'(measure_words_at_last) * 64.0 / (real'(measure_cycles_at_last) * period_ns);
+    directed(measure_cycles_at_last > 1500,
+             $sformatf("steady part of %0d cycles only", measure_cycles_at_last));
+    directed(measure_words_at_last == LANES * measure_cycles_at_last,
+             $sformatf("%0d aligned words in %0d cycles of 16 lanes", measure_words_at_last,
+                       measure_cycles_at_last));
+    directed(latency_blocks >= 60 && latency_min == latency_max,
+             $sformatf("latency %0d to %0d over %0d blocks", latency_min, latency_max,
+                       latency_blocks));
+    directed(latency_lanes_bad == 0,
+             $sformatf("%0d lanes carried another word than word 0 at the start", latency_lanes_bad));
+    $display("BENCH steady part %0d cycles, %0d aligned words", measure_cycles_at_last,
+             measure_words_at_last);
+    $display("FIGURE aligned_gbps %0.1f", gbps);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE cycles %0d", posedge_count);
+    group_end();
+
+    group_begin("workload counters");
+    for (int id = 0; id < 3; id++) begin
+      counter_read(0, id, 1'b0, value);
+      counter_read(1, id, 1'b0, value);
+    end
+    group_end();
+  endtask
+
+  // ==========================================================================
+  // Duplicates (R1)
+  // ==========================================================================
+
+  task automatic test_duplicate();
+    logic [31:0] value;
+    start_up(1'b0);
+    for (int pass = 0; pass < 2; pass++) begin
+      int          depth;
+      int          top;
+      logic [63:0] map;
+      depth = (pass == 0) ? 1 : 6;
+      if (pass > 0)
+        main_reset(16);
+      group_begin($sformatf("duplicate depth %0d", depth));
+      map = random_map(1'b0);
+      configure(depth, 1'b1, map);
+      next_q = random_bsn();
+      lanes_default(next_q - 64'(depth));
+
+      // end word of the original at the last on-time edge and before it
+      top = 96 * depth - 31;
+      lag[0]  = top;      lane_kind[0]  = KIND_NORMAL;
+      lag[1]  = top;      lane_kind[1]  = KIND_DUP_WHOLE;
+      lag[2]  = top - 1;  lane_kind[2]  = KIND_DUP_WHOLE;
+      lag[3]  = top - 2;  lane_kind[3]  = KIND_DUP_WHOLE;
+      lag[4]  = top;      lane_kind[4]  = KIND_DUP_TRUNC;
+      lag[5]  = top - 1;  lane_kind[5]  = KIND_DUP_TRUNC;
+      lag[6]  = top;      lane_kind[6]  = KIND_DUP_SHORT;
+      lag[7]  = top;      lane_kind[7]  = KIND_DUP_SOPEOP;
+      lag[8]  = 1;        lane_kind[8]  = KIND_DUP_WHOLE;
+      lag[9]  = 1;        lane_kind[9]  = KIND_DUP_TRUNC;
+      lag[10] = top + 1;  lane_kind[10] = KIND_DUP_WHOLE;
+      lag[11] = top + 1;  lane_kind[11] = KIND_DUP_TRUNC;
+      for (int l = 12; l < LANES; l++) begin
+        lag[l]       = int'($urandom_range(1, top));
+        lane_kind[l] = (l % 2 == 0) ? KIND_DUP_WHOLE : KIND_DUP_TRUNC;
+      end
+
+      burst(12, 96);
+      expect_blocks(burst_q0, 12 - depth, 16'h0C00, 16'hF3FF, map, "duplicate");
+      counter_read(1, int'(CNT_DROPPED), 1'b0, value);
+      counter_read(4, int'(CNT_DROPPED), 1'b0, value);
+      counter_read(7, int'(CNT_DROPPED), 1'b0, value);
+      counter_read(1, int'(CNT_LOST), 1'b0, value);
+      counter_read(10, int'(CNT_LOST), 1'b0, value);
+      group_end();
+    end
+  endtask
+
+  // ==========================================================================
+  // On time, late and early at every depth (R14)
+  // ==========================================================================
+
+  task automatic test_ontime();
+    int written [8];
+    written = '{1, 6, 0, 7, 2, 3, 4, 5};
+    start_up(1'b0);
+    for (int i = 0; i < 8; i++) begin
+      int          depth;
+      int          on_time;
+      int          early;
+      logic [63:0] map;
+      if (i > 0)
+        main_reset(16);
+      group_begin($sformatf("on time depth %0d", written[i]));
+      map = random_map(1'b0);
+      configure(written[i], 1'b1, map);
+      depth = int'(clamp_depth(3'(written[i])));
+      directed(cur_depth == 3'(depth), $sformatf("depth %0d applied as %0d", written[i], cur_depth));
+      expect_register(REG_CONTROL, {23'd0, 1'b1, 5'd0, 3'(depth)}, "CONTROL");
+
+      next_q = random_bsn();
+      lanes_default(next_q - 64'(depth));
+      on_time = 32 * depth - 31;
+      early   = -(32 * (7 - depth) - 1);
+      lag[0]  = on_time;
+      lag[1]  = on_time;
+      lag[2]  = on_time - 3;
+      lag[3]  = on_time - 1;
+      lag[4]  = on_time + 1;
+      lag[5]  = on_time + 1;
+      lag[6]  = on_time + 3;
+      lag[7]  = on_time + 2;
+      lag[8]  = early;
+      lag[9]  = early;
+      lag[10] = early + 1;
+      lag[11] = early + 5;
+      lag[12] = early - 1;
+      lag[13] = early - 1;
+      lag[14] = early - 2;
+      lag[15] = early - 5;
+      burst(11, 32);
+      expect_blocks(burst_q0 - 64'(depth) + 64'd7, 4, 16'hF0F0, 16'h0F0F, map, "on time");
+
+      // counts derived from the edge rules for the two depths of the review
+      if (depth == 1 || depth == 6) begin
+        expect_counter(0, int'(CNT_LOST), 1, "last on-time edge");
+        expect_counter(0, int'(CNT_DROPPED), 1, "last on-time edge");
+        expect_counter(4, int'(CNT_LOST), 11, "one edge late");
+        expect_counter(4, int'(CNT_FILLER), 11 * 32, "one edge late");
+        expect_counter(4, int'(CNT_DROPPED), 1, "one edge late");
+        expect_counter(8, int'(CNT_LOST), 7, "earliest start");
+        expect_counter(8, int'(CNT_DROPPED), 1, "earliest start");
+        expect_counter(12, int'(CNT_LOST), 11, "one edge too early");
+        expect_counter(12, int'(CNT_DROPPED), placed[12], "one edge too early");
+      end
+      group_end();
+    end
+  endtask
+
+  // ==========================================================================
+  // Stale entries (R2) and a depth change with early lanes (R4)
+  // ==========================================================================
+
+  task automatic test_stale();
+    logic [31:0] value;
+    logic [63:0] q0;
+    logic [63:0] map;
+    logic [63:0] jumped;
+    start_up(1'b0);
+
+    // a lane stops, the window passes it, then the reference BSN wraps its tags
+    group_begin("R2 stale entries");
+    configure(4, 1'b1, MAP_RESET);
+    q0     = random_bsn();
+    next_q = q0;
+    lanes_default(q0 - 64'd4);
+    for (int l = 0; l < LANES; l++)
+      lag[l] = 1;
+    burst(6, 32);
+    lane_on[5]      = 1'b0;
+    lane_kind[6]    = KIND_HALF;
+    lane_stop_on[6] = 1'b1;
+    lane_stop[6]    = lane_next[6];
+    burst(8, 32);
+    jumped = next_q + (64'd1 << TAG_WIDTH) - 64'd8;
+    $display("BENCH reference BSN jumps from %h to %h", next_q, jumped);
+    next_q = jumped;
+    for (int l = 0; l < LANES; l++)
+      lane_next[l] = jumped - 64'd4;
+    lane_on[6] = 1'b0;
+    burst(10, 32);
+    expect_blocks(jumped - 64'd4, 10, 16'h0060, 16'h0000, MAP_RESET, "stale entries");
+    expect_blocks(jumped, 6, 16'h0060, 16'hFF9F, MAP_RESET, "after the jump");
+
+    // the stopped lanes come back, one of them with a block still open
+    lane_on[5]      = 1'b1;
+    lane_on[6]      = 1'b1;
+    lane_stop_on[6] = 1'b0;
+    lane_kind[6]    = KIND_NORMAL;
+    lane_next[5]    = next_q - 64'd4;
+    lane_next[6]    = next_q - 64'd4;
+    burst(8, 32);
+    expect_blocks(next_q - 64'd7, 3, 16'h0000, 16'hFFFF, MAP_RESET, "recovered lanes");
+    counter_read(5, int'(CNT_LOST), 1'b0, value);
+    counter_read(6, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(6, int'(CNT_LOST), 1'b0, value);
+    counter_read(0, int'(CNT_LOST), 1'b0, value);
+    group_end();
+
+    // depth 4 to 6 with a lane two blocks early
+    main_reset(16);
+    group_begin("R4 depth 4 to 6");
+    map = random_map(1'b0);
+    configure(4, 1'b1, map);
+    next_q = random_bsn();
+    lanes_default(next_q - 64'd4);
+    for (int l = 0; l < 9; l++)
+      lag[l] = int'($urandom_range(1, 30));
+    lag[9]  = -64;
+    lag[10] = -95;
+    lag[11] = -32;
+    lag[12] = -31;
+    for (int l = 13; l < LANES; l++)
+      lag[l] = int'($urandom_range(1, 60));
+    burst(10, 32);
+    expect_blocks(burst_q0 + 64'd3, 3, 16'h0000, 16'hFFFF, map, "depth 4");
+    configure(6, 1'b1, map);
+    burst(10, 32);
+    expect_blocks(burst_q0 + 64'd2, 2, 16'h0E00, 16'hF1FF, map, "depth 6");
+    configure(4, 1'b1, map);
+    burst(9, 32);
+    expect_blocks(burst_q0 + 64'd3, 2, 16'h0000, 16'hFFFF, map, "back to depth 4");
+    counter_read(9, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(9, int'(CNT_LOST), 1'b0, value);
+    counter_read(10, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(11, int'(CNT_LOST), 1'b0, value);
+    group_end();
+  endtask
+
+  // ==========================================================================
+  // Late, lost, early and malformed blocks
+  // ==========================================================================
+
+  task automatic test_blocks();
+    logic [31:0] value;
+    logic [63:0] map;
+    int          shapes [3];
+    shapes = '{REF_NORMAL, REF_GAPPED, REF_EXTRA};
+    start_up(1'b0);
+    map = random_map(1'b0);
+    configure(3, 1'b1, map);
+    next_q = random_bsn();
+    lanes_default(next_q - 64'd3);
+
+    // With blocks 64 edges apart, depth 3 is on time up to a lag of 161
+    // and accepts a start up to 255 edges early.
+    lag[0]  = 5;
+    lag[1]  = 7;    lane_kind[1]  = KIND_SHORT;         kind_every[1]  = 2;
+    lag[2]  = 9;    lane_kind[2]  = KIND_LONG;          kind_every[2]  = 2;
+    lag[3]  = 11;   lane_kind[3]  = KIND_NOEOP;         kind_every[3]  = 2;
+    lag[4]  = 13;   lane_kind[4]  = KIND_SOPEOP;        kind_every[4]  = 2;
+    lag[5]  = 15;   lane_kind[5]  = KIND_RESTART_SAME;  kind_every[5]  = 2;
+    lag[6]  = 17;   lane_kind[6]  = KIND_RESTART_OTHER; kind_every[6]  = 2;
+    lag[7]  = 19;   lane_kind[7]  = KIND_GAPPED;
+    lag[8]  = 21;   lane_kind[8]  = KIND_TRAILING;
+    lag[9]  = 162;
+    lag[10] = 161;
+    lag[11] = -255;
+    lag[12] = -256;
+    lag[13] = 23;   lane_kind[13] = KIND_NONE;          kind_every[13] = 2;
+    lag[14] = 25;   lane_kind[14] = KIND_DUP_SHORT;     kind_every[14] = 3;
+    lag[15] = 1;    kind_random[15] = 1'b1;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      group_begin($sformatf("blocks reference shape %0d", shapes[phase]));
+      ref_kind = shapes[phase];
+      burst(8, 64);
+      // the earliest lane has its first block accepted at the eighth read
+      for (int k = (phase == 0) ? 7 : 4; k < 8; k++) begin
+        logic [63:0] bsn;
+        bsn = burst_q0 - 64'd3 + 64'(k);
+        if (bsn[0])
+          expect_blocks(bsn, 1, 16'h1200, 16'h6DFF, map, "odd block");
+        else
+          expect_blocks(bsn, 1, 16'h323E, 16'h4DC1, map, "even block");
+      end
+      group_end();
+    end
+
+    group_begin("blocks counters");
+    for (int l = 1; l < 7; l++)
+      counter_read(l, int'(CNT_DROPPED), 1'b1, value);
+    counter_read(9, int'(CNT_LOST), 1'b0, value);
+    counter_read(9, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(12, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(13, int'(CNT_LOST), 1'b0, value);
+    counter_read(14, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(15, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(15, int'(CNT_FILLER), 1'b0, value);
+    group_end();
+  endtask
+
+  // ==========================================================================
+  // Crossbar maps
+  // ==========================================================================
+
+  task automatic test_crossbar();
+    logic [63:0] maps [9];
+    logic [63:0] old_map;
+    logic [63:0] new_map;
+    logic [31:0] value;
+    longint      t1;
+    longint      done;
+    maps[0] = MAP_RESET;
+    maps[1] = MAP_SHIFT8;
+    maps[2] = MAP_REVERSE;
+    maps[3] = 64'h3333_3333_3333_3333;
+    maps[4] = 64'hFFFF_FFFF_0000_0000;
+    maps[5] = random_map(1'b0);
+    maps[6] = random_map(1'b1);
+    maps[7] = random_map(1'b1);
+    maps[8] = spread_map();
+    start_up(1'b0);
+    configure(2, 1'b1, MAP_RESET);
+    next_q = random_bsn();
+    lanes_default(next_q - 64'd2);
+    for (int l = 0; l < LANES; l++)
+      lag[l] = 1;
+    burst(3, 32);
+
+    for (int m = 0; m < 9; m++) begin
+      int depth;
+      depth = 1 + (m % 6);
+      group_begin($sformatf("crossbar map %0d depth %0d", m, depth));
+      configure(depth, 1'b1, maps[m]);
+      expect_register(REG_MAP_LO, maps[m][31:0], "MAP_LO");
+      expect_register(REG_MAP_HI, maps[m][63:32], "MAP_HI");
+      burst(4, 32);
+      expect_blocks(burst_q0 - 64'(depth) + 64'd3, 1, 16'h0000, 16'hFFFF, maps[m], "map");
+      group_end();
+    end
+
+    // The last word of a block and the start word of the next, with a new
+    // map and depth applied between them, meet the crossbar in adjacent cycles.
+    group_begin("crossbar map at a start word");
+    old_map = cur_map;
+    new_map = MAP_SHIFT8;
+    burst_place(2, 32, done);
+    ref_plan.delete(ref_last_planned);
+    ref_last_planned -= 1;
+    wait_edge(done);
+    configure(2, 1'b1, new_map);
+    t1 = posedge_count + 40;
+    place_ref(t1, 1'b0, next_q - 64'd1);
+    burst_delay = 1;
+    burst_place(4, 32, done);
+    burst_delay = 0;
+    wait_edge(done);
+    directed(burst_t0 == t1 + 1, "bench: start word not adjacent to the last word");
+    expect_blocks(next_q - 64'd8, 1, 16'h0000, 16'hFFFF, old_map, "old map up to the last word");
+    expect_blocks(next_q - 64'd6, 1, 16'h0000, 16'hFFFF, new_map, "new map from the start word");
+    counter_read(0, int'(CNT_LOST), 1'b0, value);
+    group_end();
+  endtask
+
+  // ==========================================================================
+  // Ring frames and registers
+  // ==========================================================================
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [15:0] head_seen;
+    logic [31:0] value_seen;
+    logic [7:0]  undefined [11];
+    logic [5:0]  nodes [7];
+    longint      first;
+    undefined = '{8'h08, 8'h09, 8'h0F, 8'h10, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hAA, 8'hFE, 8'hFF};
+    nodes     = '{6'h00, 6'h02, 6'h03, 6'h10, 6'h21, 6'h3E, 6'h3F};
+    start_up(1'b0);
+
+    group_begin("ring reset values");
+    expect_register(REG_CONTROL, 32'h0000_0004, "CONTROL");
+    expect_register(REG_MAP_LO, 32'h7654_3210, "MAP_LO");
+    expect_register(REG_MAP_HI, 32'hFEDC_BA98, "MAP_HI");
+    expect_register(REG_APPLY, 32'h0, "APPLY");
+    expect_register(REG_CNT_CMD, 32'h0, "COUNTER_CMD");
+    expect_register(REG_CNT_DATA, 32'h0, "COUNTER_DATA");
+    expect_register(REG_STATUS, 32'h8, "STATUS");
+    expect_register(REG_ID, RING_ID, "ID");
+    group_end();
+
+    group_begin("ring registers");
+    for (int d = 0; d < 8; d++) begin
+      value = {$urandom};
+      value[2:0] = 3'(d);
+      ring_write(REG_CONTROL, value);
+      expect_register(REG_CONTROL, {23'd0, value[8], 5'd0, clamp_depth(3'(d))}, "CONTROL");
+    end
+    for (int i = 0; i < 3; i++) begin
+      value = {$urandom};
+      ring_write(REG_MAP_LO, value);
+      expect_register(REG_MAP_LO, value, "MAP_LO");
+      value = {$urandom};
+      ring_write(REG_MAP_HI, value);
+      expect_register(REG_MAP_HI, value, "MAP_HI");
+    end
+    ring_write(REG_CNT_DATA, {$urandom});
+    ring_write(REG_STATUS, 32'hFFFF_FFFF);
+    ring_write(REG_ID, {$urandom});
+    ring_write(REG_APPLY, 32'hFFFF_FFFE);
+    expect_register(REG_CNT_DATA, 32'h0, "COUNTER_DATA after a write");
+    expect_register(REG_STATUS, 32'h8, "STATUS after writes");
+    expect_register(REG_ID, RING_ID, "ID after a write");
+    for (int i = 0; i < 11; i++) begin
+      ring_write(undefined[i], {$urandom});
+      expect_register(undefined[i], 32'h0, $sformatf("undefined register %h", undefined[i]));
+    end
+    group_end();
+
+    group_begin("ring frames");
+    ring_junk = 1'b1;
+    for (int i = 0; i < 7; i++) begin
+      logic [15:0] head;
+      head = {1'($urandom_range(0, 1)), 1'($urandom_range(0, 1)), nodes[i], 8'($urandom)};
+      value = {$urandom};
+      ring_frame(head, value, head_seen, value_seen);
+      directed(head_seen == head && value_seen == value,
+               $sformatf("frame %h for another node left as %h %h", head, head_seen, value_seen));
+    end
+    ring_frame(HEADER_ACK | header(1'b0, RING_NODE, REG_ID), 32'h0, head_seen, value_seen);
+    directed(head_seen[14] && value_seen == RING_ID, "read with the ack bit already set");
+
+    // back-to-back frames
+    value = {$urandom};
+    first = ring_frame_push(HEADER_WRITE | header(1'b1, RING_NODE, REG_MAP_LO), value);
+    void'(ring_frame_push(header(1'b0, RING_NODE, REG_MAP_LO), 32'h0));
+    void'(ring_frame_push(header(1'b0, 6'h05, REG_MAP_LO), 32'h1234_5678));
+    void'(ring_frame_push(header(1'b0, RING_NODE, REG_ID), 32'h0));
+    ring_wait_seen(first + 12);
+    directed({ring_result[first+4], ring_result[first+5]} == value, "read right after a write");
+    directed({ring_result[first+7], ring_result[first+8]} == 32'h1234_5678, "frame for node 5");
+    directed({ring_result[first+10], ring_result[first+11]} == RING_ID, "ID after three frames");
+
+    // a frame cut before its low half writes nothing
+    ring_write(REG_CONTROL, 32'h0000_0103);
+    first = ring_pushed;
+    ring_push(1'b1, 1'b1, HEADER_WRITE | header(1'b1, RING_NODE, REG_CONTROL));
+    ring_push(1'b1, 1'b1, 16'h0000);
+    ring_push(1'b1, 1'b0, 16'h0005);
+    ring_push(1'b1, 1'b0, 16'h0000);
+    ring_wait_seen(first + 4);
+    expect_register(REG_CONTROL, 32'h0000_0103, "CONTROL after a cut write");
+
+    // a cut read after a whole write, then a whole frame
+    value = {$urandom};
+    first = ring_frame_push(HEADER_WRITE | header(1'b1, RING_NODE, REG_MAP_HI), value);
+    ring_push(1'b1, 1'b1, header(1'b0, RING_NODE, REG_CONTROL));
+    ring_push(1'b1, 1'b0, 16'h0000);
+    ring_wait_seen(first + 5);
+    directed(ring_result[first+3] == (HEADER_ACK | header(1'b0, RING_NODE, REG_CONTROL)),
+             "header of a cut read");
+    expect_register(REG_MAP_HI, value, "MAP_HI after a cut read");
+    ring_junk = 1'b0;
+    group_end();
+
+    // every counter, with and without clear
+    group_begin("ring counters");
+    configure(2, 1'b1, random_map(1'b0));
+    next_q = random_bsn();
+    lanes_default(next_q - 64'd2);
+    for (int l = 0; l < LANES; l++)
+      lag[l] = int'($urandom_range(1, 30));
+    lag[3] = 34;
+    lane_kind[7]  = KIND_SHORT;
+    kind_every[7] = 2;
+    lane_kind[11]  = KIND_NONE;
+    kind_every[11] = 2;
+    burst(6, 32);
+    for (int i = 0; i < 2; i++) begin
+      int lane;
+      lane = (i == 0) ? 3 : 7;
+      for (int id = 0; id < 4; id++) begin
+        logic [31:0] first_value;
+        counter_read(lane, id, 1'b0, first_value);
+        expect_register(REG_CNT_CMD, counter_command(lane, id, 1'b0), "COUNTER_CMD");
+        counter_read(lane, id, 1'b0, value);
+        directed(value == first_value, "second read without clear");
+        counter_read(lane, id, 1'b1, value);
+        directed(value == first_value, "read with clear");
+        expect_register(REG_CNT_CMD, counter_command(lane, id, 1'b1), "COUNTER_CMD with clear");
+        counter_read(lane, id, 1'b0, value);
+        directed(value == 0, $sformatf("lane %0d counter %0d after clear reads %0d", lane, id, value));
+      end
+    end
+    expect_counter(3, int'(CNT_LOST), 0, "lost after clear");
+    counter_read(11, int'(CNT_LOST), 1'b0, value);
+    directed(value >= 2, "lane with lost blocks");
+    counter_read(0, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(15, int'(CNT_FILLER), 1'b0, value);
+    group_end();
+  endtask
+
+  // ==========================================================================
+  // Handshakes, ring reset in them (R3, R5, R7)
+  // ==========================================================================
+
+  task automatic test_handshake();
+    logic [31:0] value;
+    logic [63:0] map_a;
+    logic [63:0] map_b;
+    logic [63:0] map_x;
+    start_up(1'b0);
+
+    // counter reads while a map is half written
+    group_begin("R3 map half written");
+    map_a = random_map(1'b0);
+    map_b = random_map(1'b1);
+    configure(5, 1'b1, map_a);
+    next_q = random_bsn();
+    lanes_default(next_q - 64'd5);
+    for (int l = 0; l < LANES; l++)
+      lag[l] = int'($urandom_range(1, 100));
+    lag[2] = 130;
+    lane_kind[5] = KIND_SHORT;
+    burst(4, 32);
+    ring_write(REG_MAP_LO, map_b[31:0]);
+    counter_read(2, int'(CNT_LOST), 1'b0, value);
+    burst(3, 32);
+    ring_write(REG_MAP_HI, map_b[63:32]);
+    counter_read(5, int'(CNT_DROPPED), 1'b1, value);
+    burst(2, 32);
+    expect_blocks(burst_q0 - 64'd4, 1, 16'h0024, 16'hFFDB, map_a, "old map kept");
+    apply_now();
+    directed(cur_map == map_b, "map after apply");
+    burst(3, 32);
+    expect_blocks(burst_q0 - 64'd3, 1, 16'h0024, 16'hFFDB, map_b, "new map");
+    group_end();
+
+    // a counter request and an apply in flight together, both orders
+    group_begin("R3 apply in flight");
+    ring_write(REG_CONTROL, 32'h0000_0103);
+    ring_write(REG_APPLY, 32'h1);
+    counter_request(2, int'(CNT_FILLER), 1'b0, 1'b0);
+    counter_answer(value);
+    wait_handshakes(1'b1, 1'b0);
+    u_ref.commit_config(snap_depth, snap_enable, snap_map);
+    cur_depth = snap_depth;
+    burst(3, 32);
+    counter_request(2, int'(CNT_LOST), 1'b1, 1'b0);
+    ring_write(REG_CONTROL, 32'h0000_0104);
+    ring_write(REG_APPLY, 32'h1);
+    ring_write(REG_CONTROL, 32'h0000_0106);
+    counter_answer(value);
+    wait_handshakes(1'b1, 1'b0);
+    u_ref.commit_config(snap_depth, snap_enable, snap_map);
+    cur_depth = snap_depth;
+    directed(snap_depth == 3'd4, "apply carries the values at the APPLY write");
+    burst(3, 32);
+    expect_register(REG_CONTROL, 32'h0000_0106, "CONTROL written during the apply");
+    apply_now();
+    burst(3, 32);
+    group_end();
+
+    // writes while busy, held by the main reset
+    group_begin("busy handshakes");
+    map_x = random_map(1'b0);
+    counter_read(2, int'(CNT_LOST), 1'b0, value);
+    main_hold = 1'b1;
+    wait_cycles(20);
+    counter_request(2, int'(CNT_LOST), 1'b0, 1'b1);
+    ring_write(REG_CNT_CMD, counter_command(9, 1, 1'b1));
+    expect_register(REG_CNT_CMD, counter_command(2, int'(CNT_LOST), 1'b0), "COUNTER_CMD while busy");
+    ring_read(REG_STATUS, value);
+    directed(value[1] && !value[2], $sformatf("STATUS %h while the main side is in reset", value));
+    ring_write(REG_CONTROL, 32'h0000_0102);
+    ring_write(REG_MAP_LO, map_x[31:0]);
+    ring_write(REG_MAP_HI, map_x[63:32]);
+    ring_write(REG_APPLY, 32'h1);
+    ring_write(REG_CONTROL, 32'h0000_0106);
+    ring_write(REG_APPLY, 32'h1);
+    ring_read(REG_STATUS, value);
+    directed(value[0] && value[1], $sformatf("STATUS %h with both requests held", value));
+    main_hold = 1'b0;
+    wait_cycles(4);
+    counter_answer(value);
+    directed(value == 0, $sformatf("counter answered after a main reset reads %0d", value));
+    wait_handshakes(1'b1, 1'b0);
+    directed(snap_depth == 3'd2 && snap_map == map_x, "apply held through the main reset");
+    u_ref.commit_config(snap_depth, snap_enable, snap_map);
+    cur_depth = snap_depth;
+    cur_map   = snap_map;
+    for (int l = 0; l < LANES; l++)
+      lane_next[l] = next_q - 64'd2;
+    burst(4, 32);
+    apply_now();
+    directed(cur_depth == 3'd6, "depth written during the held apply");
+    burst(4, 32);
+    counter_read(2, int'(CNT_LOST), 1'b0, value);
+    group_end();
+
+    // ring reset in each cycle of a counter request, then a first access
+    group_begin("R5 ring reset in a counter request");
+    for (int offset = -3; offset <= 9; offset++) begin
+      longint first;
+      int     id;
+      bit     clear;
+      id    = (offset + 3) % 3;
+      clear = (offset % 2) != 0;
+      counter_request(2, id, clear, 1'b0);
+      first = ring_pushed - 3;
+      if (offset < 0) begin
+        ring_cut_last(-offset);
+        ring_reset_push(8 + offset, 1'b0);
+      end else begin
+        for (int i = 0; i < offset; i++)
+          ring_push(1'b1, 1'b0, 16'd0);
+        ring_reset_push(8, 1'b0);
+      end
+      ring_wait_seen(ring_pushed);
+      expect_register(REG_STATUS, 32'h8, "STATUS first access after the ring reset");
+      expect_register(REG_CNT_DATA, 32'h0, "COUNTER_DATA after the ring reset");
+      expect_register(REG_CNT_CMD, 32'h0, "COUNTER_CMD after the ring reset");
+      wait_ring(6);
+      expect_register(REG_STATUS, 32'h8, "STATUS some cycles after the ring reset");
+      counter_read(2, id, 1'b0, value);
+    end
+    group_end();
+
+    // ring reset in each cycle of an apply, then a depth write and an apply
+    group_begin("R5 R7 ring reset in an apply");
+    for (int offset = -3; offset <= 9; offset++) begin
+      int          depth;
+      logic [63:0] map;
+      map = random_map(1'b0);
+      configure(1 + ((offset + 3) % 6), 1'b1, map);
+      ring_write(REG_CONTROL, 32'h0000_0100 | 32'(1 + ((offset + 4) % 6)));
+      void'(ring_frame_push(HEADER_WRITE | header(1'b1, RING_NODE, REG_APPLY), 32'h1));
+      if (offset < 0) begin
+        ring_cut_last(-offset);
+        ring_reset_push(8 + offset, 1'b0);
+      end else begin
+        for (int i = 0; i < offset; i++)
+          ring_push(1'b1, 1'b0, 16'd0);
+        ring_reset_push(8, 1'b0);
+      end
+      ring_wait_seen(ring_pushed);
+      expect_register(REG_STATUS, 32'h8, "STATUS first access after the ring reset");
+      expect_register(REG_CONTROL, 32'h4, "CONTROL after the ring reset");
+      expect_register(REG_MAP_HI, MAP_RESET[63:32], "MAP_HI after the ring reset");
+      depth = 1 + (offset + 3) % 6;
+      ring_write(REG_CONTROL, 32'h0000_0100 | 32'(depth));
+      expect_register(REG_STATUS, 32'h8, "STATUS before the apply");
+      apply_now();
+      directed(cur_map == MAP_RESET && cur_depth == 3'(depth), "apply after a ring reset");
+      expect_register(REG_STATUS, 32'h0, "STATUS after the apply");
+      if ((offset + 3) % 3 == 0) begin
+        for (int l = 0; l < LANES; l++)
+          lane_next[l] = next_q - 64'(depth);
+        burst(3, 32);
+        expect_blocks(burst_q0 - 64'(depth) + 64'd2, 1, 16'h0004, 16'h0000, MAP_RESET,
+                      "identity map after a ring reset");
+      end
+    end
+    group_end();
+  endtask
+
+  // ==========================================================================
+  // Each reset alone, together, from a random state (R6)
+  // ==========================================================================
+
+  task automatic test_reset();
+    logic [31:0] value;
+    logic [63:0] map_a;
+    longint      done;
+    longint      first_high;
+    start_up(1'b1);
+
+    // main reset alone in mid-traffic, start words right after it
+    group_begin("main reset in traffic");
+    map_a = random_map(1'b0);
+    configure(5, 1'b1, map_a);
+    next_q = random_bsn();
+    lanes_default(next_q - 64'd5);
+    for (int l = 0; l < LANES; l++)
+      lag[l] = int'($urandom_range(1, 60));
+    for (int l = 12; l < LANES; l++)
+      lane_on[l] = 1'b0;
+    burst_place(12, 32, done);
+    first_high = main_reset_place(burst_t0 + 32 * 6 + 7, 16);
+    void'(place_words(12, next_q, first_high + 3, 32, 31, 1'b1));
+    void'(place_words(13, next_q, first_high + 2, 32, 31, 1'b1));
+    void'(place_words(14, next_q, first_high + 3, 1, 0, 1'b1));
+    void'(place_words(15, next_q, first_high - 1, 1, 0, 1'b1));
+    void'(place_words(15, next_q, first_high + 5, 32, 31, 1'b1));
+    wait_edge(first_high - 12);
+    expect_register(REG_CONTROL, 32'h0000_0105, "CONTROL during the main reset");
+    expect_register(REG_MAP_LO, map_a[31:0], "MAP_LO during the main reset");
+    wait_edge(done);
+    expect_counter(12, int'(CNT_DROPPED), 1, "start word at edge 4");
+    expect_counter(13, int'(CNT_DROPPED), 0, "start word at edge 3");
+    expect_counter(14, int'(CNT_DROPPED), 1, "start and end word at edge 4");
+    expect_counter(15, int'(CNT_DROPPED), 1, "start words in and after the reset");
+    expect_counter(12, int'(CNT_LOST), 0, "no reads before an apply");
+    counter_read(0, int'(CNT_DROPPED), 1'b0, value);
+    apply_now();
+    for (int l = 0; l < LANES; l++) begin
+      lane_on[l]   = 1'b1;
+      lane_next[l] = next_q - 64'd5;
+    end
+    burst(8, 32);
+    expect_blocks(burst_q0, 3, 16'h0000, 16'hFFFF, map_a, "after the main reset");
+    group_end();
+
+    // ring reset alone in mid-traffic, first frame right after it
+    group_begin("ring reset in traffic");
+    burst_place(10, 32, done);
+    wait_edge(burst_t0 + 64);
+    ring_reset(8, 1'b0);
+    expect_register(REG_CONTROL, 32'h4, "CONTROL first access after the ring reset");
+    expect_register(REG_MAP_LO, MAP_RESET[31:0], "MAP_LO after the ring reset");
+    expect_register(REG_STATUS, 32'h8, "STATUS after the ring reset");
+    counter_read(0, int'(CNT_LOST), 1'b0, value);
+    wait_edge(done);
+    expect_blocks(burst_q0 + 64'd2, 3, 16'h0000, 16'hFFFF, map_a, "map kept through the ring reset");
+    configure(3, 1'b1, MAP_RESET);
+    burst(4, 32);
+    group_end();
+
+    // minimum lengths from random inputs: main alone, ring alone, together
+    group_begin("main reset minimum");
+    junk_main = 1'b1;
+    wait_cycles(30);
+    main_reset(16);
+    wait_cycles(20);
+    junk_main = 1'b0;
+    wait_cycles(20);
+    counter_read(3, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(3, int'(CNT_LOST), 1'b0, value);
+    expect_register(REG_CONTROL, 32'h0000_0103, "CONTROL kept through the main reset");
+    configure(2, 1'b1, random_map(1'b1));
+    for (int l = 0; l < LANES; l++)
+      lane_next[l] = next_q - 64'd2;
+    burst(4, 32);
+    group_end();
+
+    group_begin("ring reset minimum");
+    ring_junk = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] head_seen;
+      logic [31:0] value_seen;
+      ring_frame({1'b0, 1'b0, 6'($urandom_range(2, 63)), 8'($urandom)}, {$urandom}, head_seen,
+                 value_seen);
+      ring_read(8'($urandom_range(0, 7)), value);
+    end
+    ring_reset(8, 1'b1);
+    ring_junk = 1'b0;
+    expect_register(REG_STATUS, 32'h8, "STATUS after the ring reset");
+    expect_register(REG_MAP_HI, MAP_RESET[63:32], "MAP_HI after the ring reset");
+    expect_register(REG_CONTROL, 32'h4, "CONTROL after the ring reset");
+    for (int l = 0; l < LANES; l++)
+      lane_next[l] = next_q - 64'(cur_depth);
+    burst(3, 32);
+    group_end();
+
+    group_begin("both resets minimum");
+    junk_main = 1'b1;
+    ring_junk = 1'b1;
+    wait_ring(3);
+    void'(main_reset_place(posedge_count + 3, 16));
+    ring_reset(8, 1'b1);
+    junk_main = 1'b0;
+    ring_junk = 1'b0;
+    wait_cycles(10);
+    expect_register(REG_STATUS, 32'h8, "STATUS after both resets");
+    expect_register(REG_CONTROL, 32'h4, "CONTROL after both resets");
+    counter_read(5, int'(CNT_DROPPED), 1'b0, value);
+    configure(4, 1'b1, random_map(1'b0));
+    for (int l = 0; l < LANES; l++)
+      lane_next[l] = next_q - 64'd4;
+    burst(6, 32);
+    expect_blocks(burst_q0, 2, 16'h0000, 16'hFFFF, cur_map, "after both resets");
+    group_end();
+  endtask
+
+  // ==========================================================================
+  // Main reset in each cycle of the handshakes
+  // ==========================================================================
+
+  task automatic test_reset_sweep();
+    logic [31:0] value;
+    int          answered_before;
+    int          answered_after;
+    int          applied;
+    int          not_applied;
+    start_up(1'b0);
+
+    group_begin("main reset in a counter request");
+    answered_before = 0;
+    answered_after  = 0;
+    for (int offset = 0; offset < 66; offset += 3) begin
+      int     events;
+      int     lane;
+      longint start;
+      longint first_high;
+      events = 1 + (offset / 3) % 4;
+      lane   = (offset / 3) % LANES;
+      for (int i = 0; i < events; i++)
+        void'(place_words(lane, random_bsn(), posedge_count + 3 + 2 * i, 1, 0, 1'b1));
+      wait_cycles(12);
+      @(ring_tick);
+      start = posedge_count;
+      counter_request(lane, int'(CNT_DROPPED), (offset / 3) % 2 == 1, 1'b0);
+      first_high = main_reset_place(start + 4 + offset, 16);
+      counter_answer(value);
+      directed(value == events || value == 0,
+               $sformatf("reset %0d cycles in: counter reads %0d of %0d", offset, value, events));
+      if (value == events)
+        answered_before += 1;
+      else
+        answered_after += 1;
+      wait_edge(first_high + 4);
+    end
+    $display("BENCH counter answers: %0d before the reset, %0d after it", answered_before,
+             answered_after);
+    group_end();
+
+    group_begin("main reset in an apply");
+    applied     = 0;
+    not_applied = 0;
+    for (int offset = 0; offset < 66; offset += 3) begin
+      int          depth;
+      longint      start;
+      longint      first_high;
+      logic [63:0] probe;
+      depth = 1 + (offset / 3) % 6;
+      ring_write(REG_CONTROL, 32'h0000_0100 | 32'(depth));
+      ring_write(REG_MAP_LO, {$urandom});
+      @(ring_tick);
+      start = posedge_count;
+      first_high = main_reset_place(start + 4 + offset, 16);
+      ring_write(REG_APPLY, 32'h1);
+      wait_handshakes(1'b1, 1'b0);
+      wait_edge(first_high + 4);
+
+      // the apply took effect before or after the reset, never partly
+      compare_on = 1'b0;
+      valid_seen = 0;
+      probe      = random_bsn();
+      void'(place_ref_block(probe, posedge_count + 4, REF_NORMAL));
+      wait_cycles(50);
+      if (valid_seen == 0) begin
+        not_applied += 1;
+      end else begin
+        applied += 1;
+        directed(valid_seen == 32 && rec_words.exists(probe - 64'(depth))
+                 && rec_words[probe - 64'(depth)] == 32 && rec_all[probe - 64'(depth)] == '1,
+                 $sformatf("reset %0d cycles in: probe gave %0d words", offset, valid_seen));
+      end
+      directed(valid_seen == 0 || valid_seen == 32,
+               $sformatf("reset %0d cycles in: probe gave %0d words", offset, valid_seen));
+      main_reset(16);
+      compare_on = 1'b1;
+    end
+    $display("BENCH applies: %0d kept, %0d lost to the main reset", applied, not_applied);
+    configure(3, 1'b1, random_map(1'b0));
+    next_q = random_bsn();
+    lanes_default(next_q - 64'd3);
+    burst(5, 32);
+    expect_blocks(burst_q0 + 64'd1, 1, 16'h0000, 16'hFFFF, cur_map, "after the sweep");
+    group_end();
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  task automatic test_random();
+    logic [31:0] value;
+    start_up(1'($urandom_range(0, 1)));
+    next_q = random_bsn();
+    lanes_default(next_q);
+    for (int phase = 0; phase < 5; phase++) begin
+      int  written;
+      int  depth;
+      int  period;
+      bit  odd_kinds;
+      longint done;
+      group_begin($sformatf("random phase %0d", phase));
+      written = int'($urandom_range(0, 7));
+      configure(written, 1'b1, random_map(1'($urandom_range(0, 1))));
+      depth     = int'(cur_depth);
+      odd_kinds = ($urandom_range(0, 1) == 1);
+      period    = odd_kinds ? 64 : 32;
+      ref_kind  = odd_kinds ? int'($urandom_range(0, 2)) : REF_NORMAL;
+      if (phase == 0) begin
+        for (int l = 0; l < LANES; l++)
+          lane_next[l] = next_q - 64'(depth);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        int low;
+        int high;
+        low  = -(period * (7 - depth) - 1);
+        high = period * depth - 31;
+        if ($urandom_range(0, 9) < 7)
+          lag[l] = low + int'($urandom_range(0, high - low));
+        else
+          lag[l] = int'($urandom_range(0, 430)) - 230;
+        kind_random[l] = odd_kinds && ($urandom_range(0, 3) == 0);
+      end
+      burst_place(6, period, done);
+      for (int i = 0; i < 2; i++)
+        counter_read(int'($urandom_range(0, 15)), int'($urandom_range(0, 3)),
+                     1'($urandom_range(0, 1)), value);
+      if (phase == 2) begin
+        ring_reset(8, 1'b0);
+        expect_register(REG_STATUS, 32'h8, "STATUS after the ring reset");
+      end
+      wait_edge(done);
+      group_end();
+    end
+    group_begin("random counters");
+    for (int l = 0; l < LANES; l += 3)
+      counter_read(l, int'($urandom_range(0, 2)), 1'b0, value);
+    group_end();
+  endtask
+
+  // ==========================================================================
+  // Selection
+  // ==========================================================================
+
+  function automatic longint test_watchdog_ns(string name);
+    case (name)
+      "workload":    return 20000;
+      "duplicate":   return 20000;
+      "ontime":      return 40000;
+      "stale":       return 30000;
+      "blocks":      return 30000;
+      "crossbar":    return 30000;
+      "ring":        return 40000;
+      "handshake":   return 60000;
+      "reset":       return 40000;
+      "reset_sweep": return 60000;
+      "random":      return 30000;
+      default:       return 1000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":    test_workload();
+      "duplicate":   test_duplicate();
+      "ontime":      test_ontime();
+      "stale":       test_stale();
+      "blocks":      test_blocks();
+      "crossbar":    test_crossbar();
+      "ring":        test_ring();
+      "handshake":   test_handshake();
+      "reset":       test_reset();
+      "reset_sweep": test_reset_sweep();
+      "random":      test_random();
+      default:       fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
