@@ -4,19 +4,27 @@
 -- ============================================================================
 
 -- One lane of one slice with its tag table, SRAM and both pipelines. Every
--- rule firing is one clock edge with one lane word and one reference word.
--- The reference input register holds the read BSN r, so the pacer's
--- subtraction of the depth is folded into the reference, whose step from one
--- read block to the next is -1 (a depth raise), +1 or +2 (a jump that flushes
--- the buffer). The lane is cut to 2 entries (2 banks of 1 slot), 2 tag bits,
--- a true BSN of 3 bits and 2-word blocks. SRAM contents are kept as the BSN
--- of the block that last wrote the slot and, for each word, whether that
--- block wrote it at its own word index.
+-- rule firing is one clock edge. The lane drives W2 and the reference drives
+-- E3 directly, since W1, the reference input register and the pacer only
+-- delay them: a word in W2 after edge x was sampled at W1 at x-1, and a read
+-- word in E3 after edge y was sampled at the reference input register at
+-- y-2. The read BSN r of E3 has the pacer's subtraction of the depth folded
+-- in, and its step from one read block to the next is -1 (a depth raise), +1
+-- or +2 (a jump, which flushes the buffer). The lane is cut to 2 entries
+-- (2 banks of 1 slot), 2 tag bits (the tags wrap after 4 blocks), a true
+-- BSN of 3 bits and 2-word blocks. Lane words carry no data of their own.
+-- A word that the slice writes is taken as word lane_count of block
+-- lane_bsn, so the checks follow which block a slot holds and not words
+-- lost on the link. The SRAM holds, for each slot, the BSN of the block
+-- that last wrote it and, for each word, whether that block wrote it at its
+-- own word index. E6 takes the E5 word unchanged, so every check on the
+-- output is made as the E5 word moves on.
 --
 -- Left out: counters, resets, the enable, blocks of 3 or more words (so a
 -- short block, with its end word early, cannot occur here; slot.m has it),
--- and read BSN steps of 0 or of more than +2. The crossbar and top stages
--- after E6 add the same delay to every word and are not modelled.
+-- read BSN steps of 0 or of more than +2, and a reference start word
+-- before the last word of the read block ahead of it. The crossbar and top
+-- stages after E6 add the same delay to every word and are not modelled.
 
 const
   ENTRY_COUNT  : 2;
@@ -25,37 +33,32 @@ const
   BLOCK_WORDS  : 2;
   WINDOW       : ENTRY_COUNT;
 
-  -- lane BSNs from r-1 to r+2, r taken at the reference input register
+  -- lane BSNs from r-1 to r+2, r of the last read start sent to E3
   LANE_BEHIND  : 1;
   LANE_SPAN    : TAG_COUNT;
 
+  -- read BSN steps of +2, as at a jump of the reference BSN
+  READ_JUMPS   : true;
+
   -- The window clear of the open block's entry aborts that block. Without
-  -- it the block goes on as the contract text reads: words reach the slot
-  -- only while the entry is filling, and the end word sets the entry valid
-  -- whenever the BSN is back in the window.
+  -- it the block goes on as the interface text reads: it writes its slot
+  -- while it is open, and its end word sets the entry valid whenever the
+  -- BSN is back in the window.
   CLEAR_ABORTS : true;
 
   -- The SRAM read enable is the word's hit. Without it a filler word still
   -- reads the slot that a late block is writing.
   READ_ON_HIT  : true;
 
-  -- read stages
-  REF          : 0;
-  PACER        : 1;
-  E3           : 2;
-  E4           : 3;
-  E5           : 4;
-
-  -- lane stages
-  W1           : 0;
-  W2           : 1;
-
-  -- lane choices: idle, word, end, then starts by offset and end flag
+  -- lane choices: idle, word, end, a start that carries its end, then
+  -- starts by offset. A start with its end is dropped whatever its BSN, so
+  -- it carries none.
   LANE_IDLE    : 0;
   LANE_WORD    : 1;
   LANE_END     : 2;
-  LANE_START   : 3;
-  LANE_CHOICES : LANE_START + 2 * LANE_SPAN;
+  LANE_SHORT   : 3;
+  LANE_START   : 4;
+  LANE_CHOICES : LANE_START + LANE_SPAN;
 
   -- reference choices: idle, word, then starts by step
   REF_IDLE     : 0;
@@ -70,70 +73,83 @@ type
   entry_t   : 0..ENTRY_COUNT-1;
   word_t    : 0..BLOCK_WORDS-1;
   count_t   : 1..BLOCK_WORDS-1;
-  stage_t   : REF..E5;
   state_t   : enum { EMPTY, FILLING, VALID };
 
   -- what the on-time rule says of a read word: nothing, data or filler
   expect_t  : enum { FREE, DATA, FILLER };
 
-  -- data_bsn and data_word name the block and word that the lane sent;
-  -- both are undefined for a word outside any lane block
   lane_word_r : record
-    valid     : boolean;
-    sop       : boolean;
-    eop       : boolean;
-    bsn       : bsn_t;
-    data_bsn  : bsn_t;
-    data_word : word_t;
+    valid   : boolean;
+    sop     : boolean;
+    eop     : boolean;
+    bsn     : bsn_t;
   end;
 
-  -- flush up to E3, hit from E4, data_ok at E5
-  read_word_r : record
-    valid     : boolean;
-    sop       : boolean;
-    word      : word_t;
-    bsn       : bsn_t;
-    flush     : boolean;
-    hit       : boolean;
-    data_ok   : boolean;
-    expect    : expect_t;
+  -- E3 read command; flush rides with the start word
+  command_r : record
+    valid   : boolean;
+    sop     : boolean;
+    word    : word_t;
+    bsn     : bsn_t;
+    flush   : boolean;
+    expect  : expect_t;
+  end;
+
+  -- E4 SRAM address and tag hit
+  address_r : record
+    valid   : boolean;
+    sop     : boolean;
+    word    : word_t;
+    bsn     : bsn_t;
+    hit     : boolean;
+    expect  : expect_t;
+  end;
+
+  -- E5 SRAM output with its filler select
+  output_r : record
+    valid   : boolean;
+    hit     : boolean;
+    data_ok : boolean;
+    expect  : expect_t;
   end;
 
   write_r : record
-    valid     : boolean;
-    entry     : entry_t;
-    word      : word_t;
-    data_bsn  : bsn_t;
-    data_word : word_t;
+    valid   : boolean;
+    bsn     : bsn_t;
+    word    : word_t;
   end;
 
   entry_r : record
-    state     : state_t;
-    bsn       : bsn_t;
+    state   : state_t;
+    bsn     : bsn_t;
   end;
 
   slot_r : record
-    owner     : bsn_t;
-    held      : array [word_t] of boolean;
+    owner   : bsn_t;
+    held    : array [word_t] of boolean;
   end;
 
 var
-  -- slice
-  lane       : array [W1..W2] of lane_word_r;
+  -- write path
+  lane_word  : lane_word_r;
   write_reg  : write_r;
-  entries    : array [entry_t] of entry_r;
-  slots      : array [entry_t] of slot_r;
   lane_open  : boolean;
   lane_bsn   : bsn_t;
   lane_count : count_t;
+
+  -- tag table and SRAM
+  entries    : array [entry_t] of entry_r;
+  slots      : array [entry_t] of slot_r;
   window     : boolean;
   window_bsn : bsn_t;
-  read       : array [stage_t] of read_word_r;
+
+  -- read path
+  command    : command_r;
+  address    : address_r;
+  output     : output_r;
   read_hit   : boolean;
 
-  -- lane and reference sources
-  source_bsn : bsn_t;
-  source_pos : count_t;
+  -- reference source
   ref_bsn    : bsn_t;
   ref_open   : boolean;
   ref_word   : count_t;
@@ -168,35 +184,10 @@ begin
   return entries[entry_of(bsn)].state = FILLING & entries[entry_of(bsn)].bsn = bsn;
 end;
 
-procedure idle_lane_word(var word : lane_word_r);
+-- SRAM word (entry, word) holds that word of block bsn
+function slot_holds(entry : entry_t; word : word_t; bsn : bsn_t) : boolean;
 begin
-  word.valid := false;
-  undefine word.sop;
-  undefine word.eop;
-  undefine word.bsn;
-  undefine word.data_bsn;
-  undefine word.data_word;
-end;
-
-procedure idle_read_word(var word : read_word_r);
-begin
-  word.valid := false;
-  undefine word.sop;
-  undefine word.word;
-  undefine word.bsn;
-  undefine word.flush;
-  undefine word.hit;
-  undefine word.data_ok;
-  undefine word.expect;
-end;
-
-procedure idle_write(var command : write_r);
-begin
-  command.valid := false;
-  undefine command.entry;
-  undefine command.word;
-  undefine command.data_bsn;
-  undefine command.data_word;
+  return !isundefined(slots[entry].owner) & slots[entry].owner = bsn & slots[entry].held[word];
 end;
 
 procedure close_lane();
@@ -206,86 +197,95 @@ begin
   undefine lane_count;
 end;
 
--- stage of the start word of the read block that holds stage k, or -1 once
--- that start word has left E5
-function start_stage(k : stage_t) : -1..E5;
+procedure idle_lane_word();
 begin
-  for j := k to E5 do
-    if read[j].valid & read[j].sop then
-      return j;
-    end;
-  end;
-  return -1;
+  lane_word.valid := false;
+  undefine lane_word.sop;
+  undefine lane_word.eop;
+  undefine lane_word.bsn;
 end;
 
--- stage of the youngest read start word, or -1
-function youngest_start() : -1..E5;
+procedure idle_command();
 begin
-  for j := REF to E5 do
-    if read[j].valid & read[j].sop then
-      return j;
-    end;
-  end;
-  return -1;
+  command.valid := false;
+  undefine command.sop;
+  undefine command.word;
+  undefine command.bsn;
+  undefine command.flush;
+  undefine command.expect;
 end;
 
--- SRAM word (entry, word) holds word `word` of block bsn
-function slot_holds(entry : entry_t; word : word_t; bsn : bsn_t) : boolean;
+procedure idle_address(var word : address_r);
 begin
-  return !isundefined(slots[entry].owner) & slots[entry].owner = bsn & slots[entry].held[word];
+  word.valid := false;
+  undefine word.sop;
+  undefine word.word;
+  undefine word.bsn;
+  undefine word.hit;
+  undefine word.expect;
+end;
+
+procedure idle_output(var word : output_r);
+begin
+  word.valid := false;
+  undefine word.hit;
+  undefine word.data_ok;
+  undefine word.expect;
+end;
+
+procedure idle_write(var word : write_r);
+begin
+  word.valid := false;
+  undefine word.bsn;
+  undefine word.word;
 end;
 
 -- ============================================================================
 -- On-time rule
 -- ============================================================================
 
--- A set at edge e means the end word was sampled at W1 at edge e-2. A read
--- start word then in REF, PACER or E3 was sampled at e-2 or later, so its
--- block is on time and must be data. A start word already at E4 or beyond
--- was sampled at e-3 or earlier and its block must be filler.
-procedure mark_set(bsn : bsn_t);
-var
-  start : -1..E5;
+-- A set at edge e means that the end word was sampled at W1 at edge e-2.
+-- A read start word in E3 after edge e was sampled at the reference input
+-- register at e-2, so its block is on time and must be data. One at E4 was
+-- sampled at e-3 or earlier, and its block is lost and must be filler.
+
+-- where the start word of the block of each read stage is
+function command_start_in_e3() : boolean;
 begin
-  for k : stage_t do
-    if read[k].valid & read[k].bsn = bsn then
-      start := start_stage(k);
-      if start >= REF & start <= E3 then
-        read[k].expect := DATA;
-      else
-        read[k].expect := FILLER;
-      end;
-    end;
-  end;
-  if ref_open & ref_bsn = bsn then
-    start := youngest_start();
-    if start >= REF & start <= E3 then
-      ref_expect := DATA;
-    else
-      ref_expect := FILLER;
-    end;
+  return command.valid & command.sop;
+end;
+
+procedure claim(var expect : expect_t; on_time : boolean);
+begin
+  if on_time then
+    expect := DATA;
+  else
+    expect := FILLER;
   end;
 end;
 
--- An entry that loses its valid block before the tag compare withdraws the
--- claim, since the rule holds only while the BSN stays in the window.
-procedure mark_lost(bsn : bsn_t);
-var
-  start : -1..E5;
+procedure mark_set(bsn : bsn_t);
 begin
-  for k : stage_t do
-    if read[k].valid & read[k].bsn = bsn & read[k].expect = DATA then
-      start := start_stage(k);
-      if start >= REF & start <= E3 then
-        read[k].expect := FREE;
-      end;
-    end;
+  if command.valid & command.bsn = bsn then
+    claim(command.expect, command.sop);
   end;
-  if ref_open & ref_bsn = bsn & ref_expect = DATA then
-    start := youngest_start();
-    if start >= REF & start <= E3 then
-      ref_expect := FREE;
-    end;
+  if address.valid & address.bsn = bsn then
+    claim(address.expect, false);
+  end;
+  if ref_open & ref_bsn = bsn then
+    claim(ref_expect, command_start_in_e3());
+  end;
+end;
+
+-- The rule holds only while the BSN stays in the window, so an entry that
+-- loses its valid block before the tag compare withdraws the claim.
+procedure mark_lost(bsn : bsn_t);
+begin
+  if command.valid & command.bsn = bsn & command.sop & command.expect = DATA then
+    command.expect := FREE;
+  end;
+  if ref_open & ref_bsn = bsn & ref_expect = DATA & command_start_in_e3() then
+    ref_expect := FREE;
   end;
 end;
 
@@ -295,7 +295,7 @@ end;
 
 function lane_allowed(choice : 0..LANE_CHOICES-1) : boolean;
 begin
-  return choice = LANE_IDLE | choice = LANE_WORD | choice = LANE_END | !isundefined(ref_bsn);
+  return choice < LANE_START | !isundefined(ref_bsn);
 end;
 
 function ref_allowed(choice : REF_IDLE..REF_JUMP) : boolean;
@@ -307,7 +307,7 @@ begin
   elsif isundefined(ref_bsn) then
     return choice = REF_NEXT;
   else
-    return !ref_open;
+    return !ref_open & (READ_JUMPS | choice != REF_JUMP);
   end;
 end;
 
@@ -316,57 +316,57 @@ ruleset lane_choice : 0..LANE_CHOICES-1; ref_choice : REF_IDLE..REF_JUMP do
     lane_allowed(lane_choice) & ref_allowed(ref_choice)
   ==>
   var
-    old_entries  : array [entry_t] of entry_r;
-    clear_event  : array [entry_t] of boolean;
-    start_event  : array [entry_t] of boolean;
-    abort_event  : array [entry_t] of boolean;
-    set_event    : array [entry_t] of boolean;
-    start_bsn    : bsn_t;
-    set_bsn      : bsn_t;
-    next_window  : boolean;
-    next_base    : bsn_t;
-    flush        : boolean;
-    read_start   : boolean;
-    valid_tag    : boolean;
-    hit          : boolean;
-    accept       : boolean;
-    own          : boolean;
-    entry        : entry_t;
-    bsn          : bsn_t;
-    offset       : 0..LANE_SPAN-1;
-    input        : lane_word_r;
-    e4_word      : read_word_r;
-    e5_word      : read_word_r;
-    command      : write_r;
-    read_enable  : boolean;
+    old_entries : array [entry_t] of entry_r;
+    clear_event : array [entry_t] of boolean;
+    start_event : array [entry_t] of boolean;
+    abort_event : array [entry_t] of boolean;
+    set_event   : array [entry_t] of boolean;
+    start_bsn   : bsn_t;
+    set_bsn     : bsn_t;
+    next_window : boolean;
+    next_base   : bsn_t;
+    flush       : boolean;
+    read_start  : boolean;
+    valid_tag   : boolean;
+    hit         : boolean;
+    accept      : boolean;
+    own         : boolean;
+    entry       : entry_t;
+    bsn         : bsn_t;
+    offset      : 0..LANE_SPAN-1;
+    next_write  : write_r;
+    next_addr   : address_r;
+    next_output : output_r;
   begin
     old_entries := entries;
     for index : entry_t do
-      clear_event[index]       := false;
+      clear_event[index] := false;
       start_event[index] := false;
       abort_event[index] := false;
       set_event[index]   := false;
     end;
 
-    -- E6: output register
-    if read[E5].valid then
-      if read[E5].hit then
-        assert read[E5].data_ok "stale data: E6 data word not written by the read block";
+    -- E6: output register takes the E5 word or filler
+    if output.valid then
+      if output.hit then
+        assert output.data_ok "stale data: E6 data word not written by the read block";
       end;
-      assert !(read[E5].expect = DATA & !read[E5].hit) "on-time block given as filler";
-      assert !(read[E5].expect = FILLER & read[E5].hit) "late block given as data";
+      assert !(output.expect = DATA & !output.hit) "on-time block given as filler";
+      assert !(output.expect = FILLER & output.hit) "late block given as data";
     end;
 
-    -- E5: SRAM read, before this edge's write
-    e5_word := read[E4];
-    if read[E4].valid then
-      entry := entry_of(read[E4].bsn);
-      read_enable := read[E4].hit | !READ_ON_HIT;
-      if read_enable then
-        assert !(write_reg.valid & write_reg.entry = entry & write_reg.word = read[E4].word)
+    -- E5: SRAM read, which returns the word stored before this edge
+    idle_output(next_output);
+    if address.valid then
+      entry := entry_of(address.bsn);
+      if address.hit | !READ_ON_HIT then
+        assert !(write_reg.valid & entry_of(write_reg.bsn) = entry & write_reg.word = address.word)
           "SRAM read and write of one address at one edge";
       end;
-      e5_word.data_ok := read[E4].hit & slot_holds(entry, read[E4].word, read[E4].bsn);
+      next_output.valid   := true;
+      next_output.hit     := address.hit;
+      next_output.data_ok := address.hit & slot_holds(entry, address.word, address.bsn);
+      next_output.expect  := address.expect;
     end;
 
     -- E4: tag compare, window clear, SRAM address
@@ -374,43 +374,50 @@ ruleset lane_choice : 0..LANE_CHOICES-1; ref_choice : REF_IDLE..REF_JUMP do
     if window then
       next_base := window_bsn;
     end;
-    flush       := false;
-    read_start  := false;
-    idle_read_word(e4_word);
-    if read[E3].valid then
-      entry := entry_of(read[E3].bsn);
-      valid_tag := entries[entry].state = VALID & holds_tag(entry, read[E3].bsn);
-      if read[E3].sop then
+    flush      := false;
+    read_start := false;
+    idle_address(next_addr);
+    if command.valid then
+      entry := entry_of(command.bsn);
+      valid_tag := entries[entry].state = VALID & holds_tag(entry, command.bsn);
+      if command.sop then
         read_start  := true;
-        flush       := read[E3].flush;
+        flush       := command.flush;
         next_window := true;
-        next_base   := read[E3].bsn;
+        next_base   := command.bsn;
         hit         := valid_tag & !flush;
       else
+        assert valid_tag | !read_hit "block that hit at its read start given in part";
         hit := read_hit & valid_tag;
       end;
-      read_hit := hit;
-      if read[E3].word = BLOCK_WORDS - 1 then
+      if command.word = BLOCK_WORDS - 1 then
         undefine read_hit;
+      else
+        read_hit := hit;
       end;
-      e4_word := read[E3];
-      undefine e4_word.flush;
-      e4_word.hit := hit;
+      next_addr.valid  := true;
+      next_addr.sop    := command.sop;
+      next_addr.word   := command.word;
+      next_addr.bsn    := command.bsn;
+      next_addr.hit    := hit;
+      next_addr.expect := command.expect;
     end;
     if read_start then
       for index : entry_t do
         clear_event[index] := entries[index].state != EMPTY &
-                        (flush | !in_window(next_base, entries[index].bsn));
+                              (flush | !in_window(next_base, entries[index].bsn));
       end;
     end;
 
-    -- W3: judgement against the window after the edge and the entries before it
-    idle_write(command);
-    input := lane[W2];
-    if input.valid & input.sop then
-      bsn := input.bsn;
-      entry := entry_of(bsn);
-      accept := next_window & in_window(next_base, bsn) & !input.eop & !holds_tag(entry, bsn);
+    -- W3: judged against the window after the edge and the entries before it
+    idle_write(next_write);
+    if lane_word.valid & lane_word.sop then
+      accept := !lane_word.eop;
+      if accept then
+        bsn := lane_word.bsn;
+        entry := entry_of(bsn);
+        accept := next_window & in_window(next_base, bsn) & !holds_tag(entry, bsn);
+      end;
       if lane_open then
         abort_event[entry_of(lane_bsn)] := true;
         close_lane();
@@ -421,41 +428,34 @@ ruleset lane_choice : 0..LANE_CHOICES-1; ref_choice : REF_IDLE..REF_JUMP do
         lane_open := true;
         lane_bsn := bsn;
         lane_count := 1;
-        command.valid := true;
-        command.entry := entry;
-        command.word := 0;
-        command.data_bsn := input.data_bsn;
-        command.data_word := input.data_word;
+        next_write.valid := true;
+        next_write.bsn := bsn;
+        next_write.word := 0;
       end;
-    elsif input.valid & lane_open then
+    elsif lane_word.valid & lane_open then
       entry := entry_of(lane_bsn);
       own := owns_entry(lane_bsn) & !clear_event[entry];
-      if CLEAR_ABORTS & !own then
-        close_lane();
-      elsif input.eop then
-        if lane_count = BLOCK_WORDS - 1 & next_window & in_window(next_base, lane_bsn) then
-          set_event[entry] := true;
-          set_bsn := lane_bsn;
-          command.valid := own;
-        else
+      if own | !CLEAR_ABORTS then
+        if lane_word.eop then
+          if lane_count = BLOCK_WORDS - 1 & next_window & in_window(next_base, lane_bsn) then
+            set_event[entry] := true;
+            set_bsn := lane_bsn;
+          else
+            abort_event[entry] := true;
+          end;
+        elsif lane_count = BLOCK_WORDS - 1 then
           abort_event[entry] := true;
         end;
-        command.word := lane_count;
-        close_lane();
-      elsif lane_count = BLOCK_WORDS - 1 then
-        abort_event[entry] := true;
-        close_lane();
-      else
-        command.valid := own;
-        command.word := lane_count;
-        lane_count := lane_count + 1;
-      end;
-      if command.valid then
-        command.entry := entry;
-        command.data_bsn := input.data_bsn;
-        command.data_word := input.data_word;
-      else
-        idle_write(command);
+        if (own | !CLEAR_ABORTS) & !abort_event[entry] then
+          next_write.valid := true;
+          next_write.bsn := lane_bsn;
+          next_write.word := lane_count;
+        end;
+        if lane_word.eop | lane_count = BLOCK_WORDS - 1 then
+          close_lane();
+        else
+          lane_count := lane_count + 1;
+        end;
       end;
     end;
 
@@ -484,48 +484,45 @@ ruleset lane_choice : 0..LANE_CHOICES-1; ref_choice : REF_IDLE..REF_JUMP do
     if next_window then
       window_bsn := next_base;
     end;
-    if command.valid then
-      assert entries[command.entry].state != EMPTY & entries[command.entry].bsn = command.data_bsn
+    if next_write.valid then
+      entry := entry_of(next_write.bsn);
+      assert (entries[entry].state != EMPTY & entries[entry].bsn = next_write.bsn) |
+             (!CLEAR_ABORTS & entries[entry].state = EMPTY)
         "SRAM write for a slot that the block does not hold";
     end;
 
     -- W4: SRAM write
     if write_reg.valid then
-      entry := write_reg.entry;
-      if isundefined(write_reg.data_bsn) then
-        slots[entry].held[write_reg.word] := false;
-      else
-        if isundefined(slots[entry].owner) | slots[entry].owner != write_reg.data_bsn then
-          slots[entry].owner := write_reg.data_bsn;
-          for word : word_t do
-            slots[entry].held[word] := false;
-          end;
+      entry := entry_of(write_reg.bsn);
+      if isundefined(slots[entry].owner) | slots[entry].owner != write_reg.bsn then
+        slots[entry].owner := write_reg.bsn;
+        for word : word_t do
+          slots[entry].held[word] := false;
         end;
-        slots[entry].held[write_reg.word] := write_reg.data_word = write_reg.word;
       end;
+      slots[entry].held[write_reg.word] := true;
     end;
-    write_reg := command;
+    write_reg := next_write;
 
-    -- a hit start word finds its whole block in the SRAM
-    if e5_word.valid & e5_word.hit & e5_word.sop then
+    -- a start word that hits finds its whole block in the SRAM
+    if address.valid & address.hit & address.sop then
       for word : word_t do
-        assert slot_holds(entry_of(e5_word.bsn), word, e5_word.bsn)
+        assert slot_holds(entry_of(address.bsn), word, address.bsn)
           "incomplete block given as data";
       end;
     end;
 
-    -- read stages advance
-    read[E5] := e5_word;
-    read[E4] := e4_word;
-    read[E3] := read[PACER];
-    read[PACER] := read[REF];
-    idle_read_word(read[REF]);
+    output  := next_output;
+    address := next_addr;
+
+    -- E3: next read command
+    idle_command();
     if ref_choice = REF_WORD then
-      read[REF].valid := true;
-      read[REF].sop := false;
-      read[REF].word := ref_word;
-      read[REF].bsn := ref_bsn;
-      read[REF].expect := ref_expect;
+      command.valid  := true;
+      command.sop    := false;
+      command.word   := ref_word;
+      command.bsn    := ref_bsn;
+      command.expect := ref_expect;
       if ref_word = BLOCK_WORDS - 1 then
         ref_open := false;
         undefine ref_word;
@@ -534,61 +531,45 @@ ruleset lane_choice : 0..LANE_CHOICES-1; ref_choice : REF_IDLE..REF_JUMP do
         ref_word := ref_word + 1;
       end;
     elsif ref_choice != REF_IDLE then
-      read[REF].valid := true;
-      read[REF].sop := true;
-      read[REF].word := 0;
-      read[REF].expect := FREE;
+      command.valid  := true;
+      command.sop    := true;
+      command.word   := 0;
+      command.expect := FREE;
       if isundefined(ref_bsn) then
-        read[REF].bsn := 0;
-        read[REF].flush := false;
+        command.bsn   := 0;
+        command.flush := false;
       else
         if ref_choice = REF_BACK then
-          read[REF].bsn := (ref_bsn + BSN_COUNT - 1) % BSN_COUNT;
+          command.bsn := (ref_bsn + BSN_COUNT - 1) % BSN_COUNT;
         elsif ref_choice = REF_NEXT then
-          read[REF].bsn := (ref_bsn + 1) % BSN_COUNT;
+          command.bsn := (ref_bsn + 1) % BSN_COUNT;
         else
-          read[REF].bsn := (ref_bsn + 2) % BSN_COUNT;
+          command.bsn := (ref_bsn + 2) % BSN_COUNT;
         end;
-        read[REF].flush := ref_choice = REF_JUMP;
+        command.flush := ref_choice = REF_JUMP;
       end;
-      ref_bsn := read[REF].bsn;
-      ref_open := true;
-      ref_word := 1;
+      ref_bsn    := command.bsn;
+      ref_open   := true;
+      ref_word   := 1;
       ref_expect := FREE;
     end;
 
-    -- lane stages advance
-    lane[W2] := lane[W1];
-    idle_lane_word(lane[W1]);
+    -- W2: next lane word
+    idle_lane_word();
     if lane_choice = LANE_WORD | lane_choice = LANE_END then
-      lane[W1].valid := true;
-      lane[W1].sop := false;
-      lane[W1].eop := lane_choice = LANE_END;
-      if !isundefined(source_bsn) then
-        lane[W1].data_bsn := source_bsn;
-        lane[W1].data_word := source_pos;
-        if lane_choice = LANE_END | source_pos = BLOCK_WORDS - 1 then
-          undefine source_bsn;
-          undefine source_pos;
-        else
-          source_pos := source_pos + 1;
-        end;
-      end;
+      lane_word.valid := true;
+      lane_word.sop   := false;
+      lane_word.eop   := lane_choice = LANE_END;
+    elsif lane_choice = LANE_SHORT then
+      lane_word.valid := true;
+      lane_word.sop   := true;
+      lane_word.eop   := true;
     elsif lane_choice >= LANE_START then
-      offset := (lane_choice - LANE_START) / 2;
-      lane[W1].valid := true;
-      lane[W1].sop := true;
-      lane[W1].eop := (lane_choice - LANE_START) % 2 = 1;
-      lane[W1].bsn := (ref_bsn + BSN_COUNT - LANE_BEHIND + offset) % BSN_COUNT;
-      lane[W1].data_bsn := lane[W1].bsn;
-      lane[W1].data_word := 0;
-      if lane[W1].eop then
-        undefine source_bsn;
-        undefine source_pos;
-      else
-        source_bsn := lane[W1].bsn;
-        source_pos := 1;
-      end;
+      offset := lane_choice - LANE_START;
+      lane_word.valid := true;
+      lane_word.sop   := true;
+      lane_word.eop   := false;
+      lane_word.bsn   := (ref_bsn + BSN_COUNT - LANE_BEHIND + offset) % BSN_COUNT;
     end;
 
     -- on-time claims from this edge's tag table changes
@@ -610,10 +591,9 @@ end;
 
 startstate "main reset"
 begin
-  for stage : W1..W2 do
-    idle_lane_word(lane[stage]);
-  end;
+  idle_lane_word();
   idle_write(write_reg);
+  close_lane();
   for index : entry_t do
     entries[index].state := EMPTY;
     undefine entries[index].bsn;
@@ -622,15 +602,12 @@ begin
       slots[index].held[word] := false;
     end;
   end;
-  close_lane();
   window := false;
   undefine window_bsn;
-  for stage : stage_t do
-    idle_read_word(read[stage]);
-  end;
+  idle_command();
+  idle_address(address);
+  idle_output(output);
   undefine read_hit;
-  undefine source_bsn;
-  undefine source_pos;
   undefine ref_bsn;
   ref_open := false;
   undefine ref_word;
@@ -655,7 +632,7 @@ invariant "open block without its entry"
   CLEAR_ABORTS & lane_open -> owns_entry(lane_bsn);
 
 liveness "a word can be given as data"
-  read[E5].valid & read[E5].hit;
+  output.valid & output.hit;
 
 liveness "the buffer can drain"
   !lane_open & forall index : entry_t do entries[index].state = EMPTY end;

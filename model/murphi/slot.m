@@ -13,9 +13,12 @@
 -- start that carries its end.
 --
 -- Every message is taken whole, one at a time, so this model checks the
--- rules of each message in every order. Same-edge priority and the pipeline
--- timing are checked by pipeline.m. Counters, resets and the enable are not
--- modelled.
+-- rules of each message in every order. The lane may send any start, word
+-- or end at any time, which gives blocks in order, late, lost, duplicated,
+-- early and malformed. A read start may move the read BSN by any step, and
+-- every read block is read whole before the next read start. Same-edge
+-- priority and the pipeline timing are checked by pipeline.m. Counters,
+-- resets and the enable are not modelled.
 
 const
   ENTRY_COUNT   : 2;
@@ -28,14 +31,17 @@ const
   LANE_BEHIND   : 3;
   LANE_SPAN     : TAG_COUNT;
 
+  -- Read BSN steps of WINDOW or more, as at a jump of the reference BSN.
+  READ_JUMPS    : true;
+
   -- A read BSN step of WINDOW or more empties every entry. Without it a
   -- step of TAG_COUNT keeps the window's tags and gives old blocks as data.
   FLUSH_ON_JUMP : true;
 
   -- The window clear of the open block's entry aborts that block. Without
-  -- it the block goes on as the contract text reads: words reach the slot
-  -- only while the entry is filling, and the end word sets the entry valid
-  -- whenever the BSN is back in the window.
+  -- it the block goes on as the interface text reads, and its end word sets
+  -- the entry valid whenever the BSN is back in the window. Its words still
+  -- reach the slot, but this model keeps slot contents only with an entry.
   CLEAR_ABORTS  : true;
 
 type
@@ -177,7 +183,7 @@ end;
 -- Before the first read start there is no window and every start is
 -- dropped, so the lane is idle until then.
 
-ruleset offset : 0..LANE_SPAN-1; with_end : boolean do
+ruleset offset : 0..LANE_SPAN-1 do
   rule "lane start"
     window
   ==>
@@ -188,7 +194,7 @@ ruleset offset : 0..LANE_SPAN-1; with_end : boolean do
     bsn := (read_bsn + BSN_COUNT - LANE_BEHIND + offset) % BSN_COUNT;
 
     -- judged before the abort, so an open block still counts as filling
-    accept := in_window(bsn) & !with_end & !holds_tag(entry_of(bsn), bsn);
+    accept := in_window(bsn) & !holds_tag(entry_of(bsn), bsn);
 
     if lane_open then
       entry_abort(lane_bsn);
@@ -202,6 +208,17 @@ ruleset offset : 0..LANE_SPAN-1; with_end : boolean do
       lane_bsn   := bsn;
       lane_count := 1;
     end;
+  end;
+end;
+
+-- dropped whatever its BSN, but it still aborts an open block
+rule "lane start with end"
+  window
+==>
+begin
+  if lane_open then
+    entry_abort(lane_bsn);
+    lane_close();
   end;
 end;
 
@@ -287,7 +304,7 @@ end;
 
 ruleset step : bsn_t do
   rule "read start"
-    window & !read_open
+    window & !read_open & (READ_JUMPS | step < WINDOW | step > BSN_COUNT - WINDOW)
   ==>
   begin
     read_start(step);
