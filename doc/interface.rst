@@ -119,14 +119,27 @@ these occur:
 
 * a word before the 32nd carries ``rx_eop``,
 * the 32nd word does not carry ``rx_eop``,
-* the BSN has left the window by the 32nd word,
-* a start word arrives inside the open block.
+* a start word arrives inside the open block,
+* a window clear or a flush (below) empties the block's entry. The lane word
+  judged at that edge is not written.
 
-A rejected start word opens no block, and the lane's words up to its next start
-word are ignored. Valid words outside a block are ignored.
+A rejected or aborted block opens or keeps no block, and the lane's words up
+to its next start word are ignored. Valid words outside a block are ignored.
 
 At every read start word, each entry whose tag is not the BSN of the window
-that maps to it returns to empty, filling entries included.
+that maps to it returns to empty, filling entries included. This is the
+*window clear*. It retires entries as the window passes them, so they never
+match again after the tag bits wrap.
+
+The tags hold only TAG_WIDTH bits, so a window that jumps by a multiple of
+2^TAG_WIDTH would find the old entries' tags equal to its own. The pacer
+therefore keeps the read BSN of the previous read start, all 64 bits, and a
+read start whose BSN differs from it by 8 or more in either direction
+(modulo 2^64) carries a *flush*. So does the first read start after a main
+reset. At the E4 edge of a read start with a flush every entry of every lane
+returns to empty, every open block is aborted, and the read start's own tag
+compare misses, so that block is read as filler. Steps of less than 8, which
+include every change of depth, keep the entries that stay in the window.
 
 2.2 Read side and output
 ------------------------
@@ -136,7 +149,9 @@ pacer computes r = ``ref_bsn`` minus depth (modulo 2^64), and the reference
 block's valid words 0 to 31 become read words 0 to 31 of block r. Reference
 valid words beyond the 32nd, or before the first start word, are not read. A
 block is read only if the aligner was enabled when its reference start word
-reached the pacer (section 4).
+reached the pacer (section 4). The previous read start for the flush rule is
+the last block that was read, so a read start after a time disabled compares
+with the last read start before it.
 
 For read word w of block r each lane gives:
 
@@ -234,6 +249,8 @@ valid on one tag entry                  then the abort of the lane's open block 
                                         window clear (empty), then the set (valid). Every decision is
                                         judged against the window after the edge and the entry state
                                         before it.
+Flush and a start word                  the start word is judged against the entry states before the
+                                        flush, and if accepted its entry is filling after the edge.
 Start word inside an open block         the open block is aborted. The start word is judged against the
                                         state before the edge, in which the aborted block's entry still
                                         counts as filling, so a restart of the same BSN is a duplicate.
@@ -418,6 +435,7 @@ Port            Dir  Width        Description
 ``lane_bsn``    in   4 TAG_WIDTH  low TAG_WIDTH bits of the lane BSN
 ``rd_valid``    in   1            read word, from the pacer
 ``rd_sop``      in   1            read word 0
+``rd_flush``    in   1            with ``rd_sop``: the read start carries a flush
 ``rd_word``     in   5            read word index
 ``rd_bsn``      in   TAG_WIDTH    read BSN r, on every read word
 ``aln_data``    out  256          aligned data, zero in filler and idle words
