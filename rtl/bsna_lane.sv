@@ -20,6 +20,7 @@ module bsna_lane #(
   // read command (E3)
   input  logic                       read_valid,
   input  logic                       read_start,
+  input  logic                       read_flush,
   input  logic [4:0]                 read_word,
   input  logic [TAG_WIDTH-1:0]       read_bsn,
 
@@ -49,7 +50,7 @@ module bsna_lane #(
   logic [2:0]                set_entry;
   logic [7:0]                entry_valid;
   logic [7:0]                entry_busy;
-  logic [7:0]                entry_in_window;
+  logic [7:0]                entry_clear;
   logic [7:0][TAG_WIDTH-1:3] entry_tag;
 
   logic                      write_enable_even;
@@ -82,7 +83,7 @@ module bsna_lane #(
     .window_low        (window_low),
     .window_high       (window_high),
     .entry_busy        (entry_busy),
-    .entry_in_window   (entry_in_window),
+    .entry_clear       (entry_clear),
     .entry_tag         (entry_tag),
     .start             (start),
     .start_entry       (start_entry),
@@ -113,11 +114,12 @@ module bsna_lane #(
     .set_valid       (set_valid),
     .set_entry       (set_entry),
     .window_move     (read_start),
+    .flush           (read_flush),
     .window_high     (window_high),
     .window_wraps    (window_wraps),
     .entry_valid     (entry_valid),
     .entry_busy      (entry_busy),
-    .entry_in_window (entry_in_window),
+    .entry_clear     (entry_clear),
     .entry_tag       (entry_tag)
   );
 
@@ -153,6 +155,7 @@ module bsna_lane #(
     .rst_q            (rst_q),
     .read_valid       (read_valid),
     .read_start       (read_start),
+    .read_flush       (read_flush),
     .read_word        (read_word),
     .read_bsn         (read_bsn),
     .entry_valid      (entry_valid),

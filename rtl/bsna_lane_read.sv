@@ -12,6 +12,7 @@ module bsna_lane_read #(
   // read command (E3)
   input  logic                       read_valid,
   input  logic                       read_start,
+  input  logic                       read_flush,
   input  logic [4:0]                 read_word,
   input  logic [TAG_WIDTH-1:0]       read_bsn,
 
@@ -51,7 +52,7 @@ module bsna_lane_read #(
 
   assign entry     = read_bsn[2:0];
   assign hit       = entry_valid[entry] && (entry_tag[entry] == read_bsn[TAG_WIDTH-1:3]);
-  assign good_next = hit && (read_start || good);
+  assign good_next = hit && !read_flush && (read_start || good);
 
   // sticky filler
   always_ff @(posedge clk) begin

@@ -24,7 +24,7 @@ module bsna_lane_write #(
 
   // tag table
   input  logic [7:0]                 entry_busy,
-  input  logic [7:0]                 entry_in_window,
+  input  logic [7:0]                 entry_clear,
   input  logic [7:0][TAG_WIDTH-1:3]  entry_tag,
   output logic                       start,
   output logic [2:0]                 start_entry,
@@ -62,6 +62,7 @@ module bsna_lane_write #(
   logic                 duplicate;
   logic                 accept;
   logic                 reject;
+  logic                 cleared;
   logic                 block_word;
   logic                 last_word;
   logic                 early_end;
@@ -115,13 +116,18 @@ module bsna_lane_write #(
   // Open block
   // ==========================================================================
 
+  // A window clear or a flush that empties the open block's entry aborts
+  // the block at that edge, and the word judged with it is not written.
+  assign cleared    = open && entry_clear[open_entry];
   assign block_word = word_valid && !word_start && open;
   assign last_word  = block_word && (word_count == 5'd31);
   assign early_end  = block_word && word_end && (word_count != 5'd31);
-  assign complete   = last_word && word_end && entry_in_window[open_entry];
+  assign complete   = last_word && word_end;
 
   // A start word inside an open block aborts it, whatever its own verdict.
-  assign abort       = (start_word && open) || early_end || (last_word && !complete);
+  // A cleared block needs no abort or guard on its set here, since the
+  // clear itself empties the entry and wins over the set.
+  assign abort       = (start_word && open) || early_end || (last_word && !word_end);
   assign abort_entry = open_entry;
   assign set_valid   = complete;
   assign set_entry   = open_entry;
@@ -132,7 +138,7 @@ module bsna_lane_write #(
       open <= 1'b0;
     end else if (start_word) begin
       open <= accept;
-    end else if (early_end || last_word) begin
+    end else if (early_end || last_word || cleared) begin
       open <= 1'b0;
     end
   end
@@ -152,7 +158,7 @@ module bsna_lane_write #(
     if (!rst_q) begin
       dropped_events <= 2'd0;
     end else begin
-      dropped_events <= {1'b0, reject} + {1'b0, abort};
+      dropped_events <= {1'b0, reject} + {1'b0, abort || cleared};
     end
   end
 
@@ -160,7 +166,7 @@ module bsna_lane_write #(
   // SRAM write register (W3)
   // ==========================================================================
 
-  assign write_word = accept || block_word;
+  assign write_word = accept || (block_word && !cleared);
   assign write_bank = start_word ? start_entry[0] : open_entry[0];
 
   always_ff @(posedge clk) begin

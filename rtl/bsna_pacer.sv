@@ -1,6 +1,6 @@
 // ============================================================================
 // bsna_pacer.sv
-// Read BSN, word index, read strobes and map switch
+// Read BSN, word index, read strobes, flush and map switch
 // ============================================================================
 
 module bsna_pacer
@@ -24,6 +24,7 @@ module bsna_pacer
   // read command
   output logic                    rd_valid,
   output logic                    rd_sop,
+  output logic                    rd_flush,
   output logic [WORD_WIDTH-1:0]   rd_word,
   output logic [BSN_WIDTH-1:0]    rd_bsn,
 
@@ -103,6 +104,71 @@ module bsna_pacer
 
   always_ff @(posedge bsn_clk) begin
     rd_bsn <= reference_bsn - BSN_WIDTH'(config_depth);
+  end
+
+  // ==========================================================================
+  // Flush
+  // ==========================================================================
+
+  // The step of the read BSN from the previous read start is taken as the
+  // step of the reference BSN less the change of depth, so the subtraction
+  // runs beside the one of the read BSN and not after it. The depth change
+  // lies within -7 to +7, so only a reference step within -16 to +15 can
+  // give a read step within -7 to +7, and that case needs only 6 bits.
+  logic                   read_start;
+  logic                   last_known;
+  logic                   last_clk;
+  logic [BSN_WIDTH-1:0]   last_reference;
+  logic [DEPTH_WIDTH-1:0] last_depth;
+  logic [BSN_WIDTH-1:0]   reference_step;
+  logic                   step_small;
+  logic [5:0]             read_step;
+  logic                   read_step_near;
+  logic                   flush;
+
+  assign read_start = start && config_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_known <= 1'b0;
+    end else if (read_start) begin
+      last_known <= 1'b1;
+    end
+  end
+
+  bsna_clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (read_start),
+    .test_mode (test_mode),
+    .gated_clk (last_clk)
+  );
+
+  // reference BSN and depth of the previous read start
+  always_ff @(posedge last_clk) begin
+    last_reference <= reference_bsn;
+    last_depth     <= config_depth;
+  end
+
+  assign reference_step = reference_bsn - last_reference;
+  assign step_small     = (reference_step[BSN_WIDTH-1:4] == '0) || (reference_step[BSN_WIDTH-1:4] == '1);
+
+  // read step = reference step + last depth - new depth, in 6-bit two's complement
+  assign read_step      = {reference_step[4], reference_step[4:0]}
+                          + {3'd0, last_depth}
+                          - {3'd0, config_depth};
+
+  // -7 to +7
+  assign read_step_near = (read_step[5:3] == 3'b000)
+                          || ((read_step[5:3] == 3'b111) && (read_step[2:0] != 3'b000));
+
+  assign flush = !last_known || !step_small || !read_step_near;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_flush <= 1'b0;
+    end else begin
+      rd_flush <= read_start && flush;
+    end
   end
 
   // ==========================================================================

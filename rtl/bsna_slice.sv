@@ -28,6 +28,7 @@ module bsna_slice #(
   // read command
   input  logic                              rd_valid,
   input  logic                              rd_sop,
+  input  logic                              rd_flush,
   input  logic [4:0]                        rd_word,
   input  logic [TAG_WIDTH-1:0]              rd_bsn,
 
@@ -53,6 +54,7 @@ module bsna_slice #(
   logic [4:0]                     read_word;
   logic [TAG_WIDTH-1:0]           read_bsn;
   logic                           read_start;
+  logic                           read_flush;
 
   logic                           window_exists;
   logic [TAG_WIDTH-1:0]           window_bsn;
@@ -97,6 +99,16 @@ module bsna_slice #(
     read_sop  <= rd_sop;
     read_word <= rd_word;
     read_bsn  <= rd_bsn;
+  end
+
+  // The flush is registered already qualified by the read start, so it
+  // enters the tag state logic straight from this flop.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      read_flush <= 1'b0;
+    end else begin
+      read_flush <= rd_valid && rd_sop && rd_flush;
+    end
   end
 
   assign read_start = read_valid && read_sop;
@@ -157,6 +169,7 @@ module bsna_slice #(
       .lane_bsn         (lane_bsn[TAG_WIDTH*lane +: TAG_WIDTH]),
       .read_valid       (read_valid),
       .read_start       (read_start),
+      .read_flush       (read_flush),
       .read_word        (read_word),
       .read_bsn         (read_bsn),
       .window_valid     (window_valid),

@@ -23,15 +23,18 @@ module bsna_tag_table #(
 
   // window after the edge
   input  logic                       window_move,
+  input  logic                       flush,
   input  logic [TAG_WIDTH-1:3]       window_high,
   input  logic [7:0]                 window_wraps,
 
   // entry view
   output logic [7:0]                 entry_valid,
   output logic [7:0]                 entry_busy,
-  output logic [7:0]                 entry_in_window,
+  output logic [7:0]                 entry_clear,
   output logic [7:0][TAG_WIDTH-1:3]  entry_tag
 );
+
+  logic [7:0] entry_in_window;
 
   for (genvar index = 0; index < 8; index++) begin : g_entry
 
@@ -49,10 +52,10 @@ module bsna_tag_table #(
     // requests on this entry
     assign start_here = start && (start_entry == 3'(index));
     assign abort_here = abort && (abort_entry == 3'(index));
-    assign clear_here = window_move && !entry_in_window[index];
+    assign clear_here = (window_move && !entry_in_window[index]) || flush;
     assign set_here   = set_valid && (set_entry == 3'(index));
 
-    // state, by priority start, abort, window clear, set valid
+    // state, by priority start, abort, window clear or flush, set valid
     always_ff @(posedge clk) begin
       if (!rst_q) begin
         filling <= 1'b0;
@@ -85,6 +88,7 @@ module bsna_tag_table #(
 
     assign entry_valid[index]     = valid;
     assign entry_busy[index]      = filling || valid;
+    assign entry_clear[index]     = clear_here;
     assign entry_tag[index]       = tag;
 
     // Window membership. An entry below the base's low bits holds a BSN one

@@ -206,6 +206,7 @@ module bsna_top
 
   logic                    rd_valid;
   logic                    rd_sop;
+  logic                    rd_flush;
   logic [WORD_WIDTH-1:0]   rd_word;
   logic [BSN_WIDTH-1:0]    rd_bsn;
   logic                    map_switch;
@@ -224,6 +225,7 @@ module bsna_top
     .config_map      (config_map),
     .rd_valid        (rd_valid),
     .rd_sop          (rd_sop),
+    .rd_flush        (rd_flush),
     .rd_word         (rd_word),
     .rd_bsn          (rd_bsn),
     .map_switch      (map_switch),
@@ -270,6 +272,7 @@ module bsna_top
     .lane_bsn   (lane_tag[0*SLICE_TAG +: SLICE_TAG]),
     .rd_valid   (rd_valid),
     .rd_sop     (rd_sop),
+    .rd_flush   (rd_flush),
     .rd_word    (rd_word),
     .rd_bsn     (rd_bsn[TAG_WIDTH-1:0]),
     .aln_data   (aln_data[0*SLICE_DATA +: SLICE_DATA]),
@@ -296,6 +299,7 @@ module bsna_top
     .lane_bsn   (lane_tag[1*SLICE_TAG +: SLICE_TAG]),
     .rd_valid   (rd_valid),
     .rd_sop     (rd_sop),
+    .rd_flush   (rd_flush),
     .rd_word    (rd_word),
     .rd_bsn     (rd_bsn[TAG_WIDTH-1:0]),
     .aln_data   (aln_data[1*SLICE_DATA +: SLICE_DATA]),
@@ -322,6 +326,7 @@ module bsna_top
     .lane_bsn   (lane_tag[2*SLICE_TAG +: SLICE_TAG]),
     .rd_valid   (rd_valid),
     .rd_sop     (rd_sop),
+    .rd_flush   (rd_flush),
     .rd_word    (rd_word),
     .rd_bsn     (rd_bsn[TAG_WIDTH-1:0]),
     .aln_data   (aln_data[2*SLICE_DATA +: SLICE_DATA]),
@@ -348,6 +353,7 @@ module bsna_top
     .lane_bsn   (lane_tag[3*SLICE_TAG +: SLICE_TAG]),
     .rd_valid   (rd_valid),
     .rd_sop     (rd_sop),
+    .rd_flush   (rd_flush),
     .rd_word    (rd_word),
     .rd_bsn     (rd_bsn[TAG_WIDTH-1:0]),
     .aln_data   (aln_data[3*SLICE_DATA +: SLICE_DATA]),

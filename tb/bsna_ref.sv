@@ -40,6 +40,7 @@ module bsna_ref
   typedef struct packed {
     logic                  valid;
     logic                  sop;
+    logic                  flush;
     logic [4:0]            word;
     logic [BSN_WIDTH-1:0]  bsn;
     logic [LANES*4-1:0]    map;
@@ -103,7 +104,9 @@ module bsna_ref
   logic [TAG_WIDTH-1:0]  block_bsn   [LANES];
   int                    block_count [LANES];
 
-  // pacer
+  // pacer, with the last read start for the flush rule
+  logic                  previous_valid;
+  logic [BSN_WIDTH-1:0]  previous_bsn;
   logic                  read_active;
   logic [BSN_WIDTH-1:0]  read_bsn;
   logic [4:0]            read_word;
@@ -144,18 +147,6 @@ module bsna_ref
     return (id < 3) ? reset_total[lane][id] : 0;
   endfunction
 
-  function automatic logic [2:0] applied_depth();
-    return depth;
-  endfunction
-
-  function automatic logic [LANES*4-1:0] applied_map();
-    return map;
-  endfunction
-
-  function automatic logic applied_enable();
-    return enable;
-  endfunction
-
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -175,6 +166,13 @@ module bsna_ref
     return TAG_WIDTH'(first + BSN_WIDTH'(step));
   endfunction
 
+  // a read start moving 8 or more either way from the last one flushes
+  function automatic logic far_step(logic [BSN_WIDTH-1:0] from, logic [BSN_WIDTH-1:0] to);
+    logic [BSN_WIDTH-1:0] step;
+    step = to - from;
+    return (step >= 8) && (step <= -BSN_WIDTH'(8));
+  endfunction
+
   function automatic void add_event(int lane, int id, longint amount);
     total[lane][id] += amount;
   endfunction
@@ -189,6 +187,8 @@ module bsna_ref
     pending_map    = MAP_RESET;
     window_exists  = 1'b0;
     window_bsn     = '0;
+    previous_valid = 1'b0;
+    previous_bsn   = '0;
     read_active    = 1'b0;
     read_bsn       = '0;
     read_word      = '0;
@@ -223,6 +223,7 @@ module bsna_ref
     lane_words_t           lanes;
     out_word_t             result;
     logic                  moved;
+    logic                  flush;
     logic                  exists_after;
     logic [BSN_WIDTH-1:0]  first_after;
     logic [DATA_WIDTH-1:0] lane_data   [LANES];
@@ -233,13 +234,15 @@ module bsna_ref
     read   = read_pipe[2];
     result = '0;
     moved  = 1'b0;
+    flush  = 1'b0;
     if (read.valid) begin
       int entry;
       entry = int'(read.bsn[2:0]);
       for (int l = 0; l < LANES; l++) begin
         logic hit;
         hit = (entry_state[l][entry] == VALID)
-           && (entry_tag[l][entry] == read.bsn[TAG_WIDTH-1:0]);
+           && (entry_tag[l][entry] == read.bsn[TAG_WIDTH-1:0])
+           && !(read.sop && read.flush);
         if (read.sop) begin
           read_filler[l] = !hit;
           if (!hit)
@@ -262,6 +265,7 @@ module bsna_ref
         result.filler[j]                        = lane_filler[source];
       end
       moved = read.sop;
+      flush = read.sop && read.flush;
     end
 
     // window after the edge
@@ -278,6 +282,7 @@ module bsna_ref
       logic [DATA_WIDTH-1:0] data;
       logic [1:0]            state_before [8];
       logic [TAG_WIDTH-1:0]  tag_before   [8];
+      logic                  open_cleared;
 
       start_entry = -1;
       abort_entry = -1;
@@ -289,54 +294,63 @@ module bsna_ref
         tag_before[e]   = entry_tag[l][e];
       end
 
-      if (lanes.valid[l]) begin
-        if (lanes.sop[l]) begin
-          int   entry;
-          logic duplicate;
+      // an open block whose entry the flush or window clear empties
+      open_cleared = block_open[l]
+                  && (flush || (moved && (tag_before[block_entry[l]]
+                                          != window_tag(first_after, int'(block_entry[l])))));
 
-          // start inside an open block
-          if (block_open[l]) begin
-            abort_entry   = int'(block_entry[l]);
-            block_open[l] = 1'b0;
-            add_event(l, int'(CNT_DROPPED), 1);
-          end
+      if (lanes.valid[l] && lanes.sop[l]) begin
+        int   entry;
+        logic duplicate;
 
-          // accept or reject the start word
-          entry     = int'(bsn[2:0]);
-          duplicate = (state_before[entry] != EMPTY) && (tag_before[entry] == bsn);
-          if (in_window(exists_after, first_after, bsn) && !duplicate && !lanes.eop[l]) begin
-            start_entry    = entry;
-            block_open[l]  = 1'b1;
-            block_entry[l] = 3'(entry);
-            block_bsn[l]   = bsn;
-            block_count[l] = 1;
-            slot_word[l][entry][0] = data;
+        // start inside an open block
+        if (block_open[l]) begin
+          abort_entry   = int'(block_entry[l]);
+          block_open[l] = 1'b0;
+          add_event(l, int'(CNT_DROPPED), 1);
+        end
+
+        // accept or reject the start word
+        entry     = int'(bsn[2:0]);
+        duplicate = (state_before[entry] != EMPTY) && (tag_before[entry] == bsn);
+        if (in_window(exists_after, first_after, bsn) && !duplicate && !lanes.eop[l]) begin
+          start_entry    = entry;
+          block_open[l]  = 1'b1;
+          block_entry[l] = 3'(entry);
+          block_bsn[l]   = bsn;
+          block_count[l] = 1;
+          slot_word[l][entry][0] = data;
+        end else begin
+          add_event(l, int'(CNT_DROPPED), 1);
+        end
+      end else if (open_cleared) begin
+        // the word judged at this edge is not written
+        abort_entry   = int'(block_entry[l]);
+        block_open[l] = 1'b0;
+        add_event(l, int'(CNT_DROPPED), 1);
+      end else if (lanes.valid[l] && block_open[l]) begin
+        block_count[l] += 1;
+        slot_word[l][block_entry[l]][block_count[l]-1] = data;
+        if (block_count[l] == BLOCK_WORDS) begin
+          if (lanes.eop[l]) begin
+            set_entry = int'(block_entry[l]);
           end else begin
+            abort_entry = int'(block_entry[l]);
             add_event(l, int'(CNT_DROPPED), 1);
           end
-        end else if (block_open[l]) begin
-          block_count[l] += 1;
-          slot_word[l][block_entry[l]][block_count[l]-1] = data;
-          if (block_count[l] == BLOCK_WORDS) begin
-            if (lanes.eop[l] && in_window(exists_after, first_after, block_bsn[l])) begin
-              set_entry = int'(block_entry[l]);
-            end else begin
-              abort_entry = int'(block_entry[l]);
-              add_event(l, int'(CNT_DROPPED), 1);
-            end
-            block_open[l] = 1'b0;
-          end else if (lanes.eop[l]) begin
-            abort_entry   = int'(block_entry[l]);
-            block_open[l] = 1'b0;
-            add_event(l, int'(CNT_DROPPED), 1);
-          end
+          block_open[l] = 1'b0;
+        end else if (lanes.eop[l]) begin
+          abort_entry   = int'(block_entry[l]);
+          block_open[l] = 1'b0;
+          add_event(l, int'(CNT_DROPPED), 1);
         end
       end
 
-      // one edge on each entry: start, then abort, then window clear, then set
+      // one edge on each entry: start, then abort, then flush and window
+      // clear, then set
       for (int e = 0; e < 8; e++) begin
         logic clear;
-        clear = moved && (tag_before[e] != window_tag(first_after, e));
+        clear = flush || (moved && (tag_before[e] != window_tag(first_after, e)));
         if (e == start_entry) begin
           entry_state[l][e] = FILLING;
           entry_tag[l][e]   = bsn;
@@ -382,6 +396,9 @@ module bsna_ref
           read_map  = map;
           read_pipe[0].valid = 1'b1;
           read_pipe[0].sop   = 1'b1;
+          read_pipe[0].flush = !previous_valid || far_step(previous_bsn, read_bsn);
+          previous_valid     = 1'b1;
+          previous_bsn       = read_bsn;
           read_pipe[0].word  = '0;
           read_pipe[0].bsn   = read_bsn;
           read_pipe[0].map   = read_map;

@@ -28,28 +28,31 @@ module bsna_tb;
   localparam int KIND_GAPPED        = 12;
   localparam int KIND_TRAILING      = 13;
   localparam int KIND_HALF          = 14;
-  localparam int KINDS              = 15;
 
   // reference block shapes
   localparam int REF_NORMAL = 0;
   localparam int REF_GAPPED = 1;
   localparam int REF_EXTRA  = 2;
+  localparam int REF_SHORT  = 3;
 
-  // ring header fields
-  localparam logic [15:0] HEADER_WRITE = 16'h8000;
-  localparam logic [15:0] HEADER_ACK   = 16'h4000;
+  // ring header ack bit
+  localparam logic [15:0] HEADER_ACK  = 16'h4000;
 
-  localparam logic [63:0] MAP_SHIFT8   = 64'h7654_3210_FEDC_BA98;
-  localparam logic [63:0] MAP_REVERSE  = 64'h0123_4567_89AB_CDEF;
+  // output j from input j+8, and from input 15-j
+  localparam logic [63:0] MAP_SHIFT8  = 64'h7654_3210_FEDC_BA98;
+  localparam logic [63:0] MAP_REVERSE = 64'h0123_4567_89AB_CDEF;
 
   // ==========================================================================
   // Design
   // ==========================================================================
 
-  logic                         clk;
-  logic                         rst_n;
-  logic                         ring_clk;
-  logic                         ring_rst_n;
+  // Clocks, resets and edge counts start from declared values, so no edge
+  // happens at time zero whatever state a netlist simulation starts from.
+
+  logic                         clk        = 1'b0;
+  logic                         rst_n      = 1'b0;
+  logic                         ring_clk   = 1'b1;
+  logic                         ring_rst_n = 1'b0;
   logic [LANES-1:0]             rx_valid;
   logic [LANES-1:0]             rx_sop;
   logic [LANES-1:0]             rx_eop;
@@ -145,8 +148,8 @@ module bsna_tb;
   longint  watchdog_ns;
 
   // clock edges seen so far
-  longint  posedge_count;
-  longint  ring_posedge_count;
+  longint  posedge_count      = 0;
+  longint  ring_posedge_count = 0;
   event    tick;
   event    ring_tick;
 
@@ -219,6 +222,7 @@ module bsna_tb;
   int          lane_kind  [LANES];
   int          kind_every [LANES];
   bit          kind_random [LANES];
+  bit          kind_cycle  [LANES];
   int          placed     [LANES];
   int          ref_kind;
   int          burst_delay;
@@ -761,7 +765,7 @@ module bsna_tb;
   task automatic do_ring_write(logic [7:0] address, logic [31:0] value);
     logic [15:0] head_seen;
     logic [31:0] value_seen;
-    do_ring_frame(HEADER_WRITE | header(1'b1, RING_NODE, address), value, head_seen, value_seen);
+    do_ring_frame(header(1'b1, RING_NODE, address), value, head_seen, value_seen);
   endtask
 
   task automatic do_ring_read(logic [7:0] address, output logic [31:0] value);
@@ -888,7 +892,7 @@ module bsna_tb;
     if (ref_plan.exists(at))
       fail($sformatf("bench: two reference words at edge %0d", at));
     word.sop = sop;
-    word.bsn = bsn;
+    word.bsn = sop ? bsn : {$urandom, $urandom};
     ref_plan[at] = word;
     if (at > ref_last_planned)
       ref_last_planned = at;
@@ -899,10 +903,21 @@ module bsna_tb;
   endfunction
 
   // words of a block at consecutive edges, with the end word at position eop_at
+  // BSN bits that are never read carry noise: all of them after the start
+  // word, and those above TAG_WIDTH on it.
+  function automatic logic [63:0] lane_bsn(logic [63:0] bsn, bit start);
+    logic [63:0] noise;
+    noise = {$urandom, $urandom};
+    if (!start)
+      return noise;
+    return {noise[63:TAG_WIDTH], bsn[TAG_WIDTH-1:0]};
+  endfunction
+
   function automatic longint place_words(int lane, logic [63:0] bsn, longint at, int count,
                                          int eop_at, bit sop);
     for (int i = 0; i < count; i++)
-      place_lane(lane, at + i, sop && (i == 0), (i == eop_at), word_data(lane, bsn, i), bsn);
+      place_lane(lane, at + i, sop && (i == 0), (i == eop_at), word_data(lane, bsn, i),
+                 lane_bsn(bsn, sop && (i == 0)));
     return at + count;
   endfunction
 
@@ -945,7 +960,8 @@ module bsna_tb;
       end
       KIND_GAPPED: begin
         for (int i = 0; i < 32; i++)
-          place_lane(lane, at + i + i / 4, i == 0, i == 31, word_data(lane, bsn, i), bsn);
+          place_lane(lane, at + i + i / 4, i == 0, i == 31, word_data(lane, bsn, i),
+                     lane_bsn(bsn, i == 0));
         next = at + 32 + 7;
       end
       KIND_TRAILING: begin
@@ -972,6 +988,11 @@ module bsna_tb;
           place_ref(at + i, i == 0, bsn);
         return at + 35;
       end
+      REF_SHORT: begin
+        for (int i = 0; i < 20; i++)
+          place_ref(at + i, i == 0, bsn);
+        return at + 20;
+      end
       default: begin
         for (int i = 0; i < 32; i++)
           place_ref(at + i, i == 0, bsn);
@@ -980,7 +1001,16 @@ module bsna_tb;
     endcase
   endfunction
 
+  // Thirteen shapes, prime to the eight entries, so that every shape meets
+  // every entry of every lane within 104 blocks.
   function automatic int kind_for(int lane, logic [63:0] bsn);
+    if (kind_cycle[lane]) begin
+      int shapes [13];
+      shapes = '{KIND_NORMAL, KIND_SHORT, KIND_LONG, KIND_NOEOP, KIND_SOPEOP,
+                 KIND_RESTART_SAME, KIND_RESTART_OTHER, KIND_GAPPED, KIND_TRAILING,
+                 KIND_DUP_SHORT, KIND_NONE, KIND_DUP_WHOLE, KIND_DUP_TRUNC};
+      return shapes[(int'(bsn % 64'd13) + 5 * lane) % 13];
+    end
     if (kind_random[lane]) begin
       int pick;
       pick = $urandom_range(0, 15);
@@ -1015,6 +1045,7 @@ module bsna_tb;
       lane_kind[l]    = KIND_NORMAL;
       kind_every[l]   = 1;
       kind_random[l]  = 1'b0;
+      kind_cycle[l]   = 1'b0;
     end
     ref_kind = REF_NORMAL;
   endfunction
@@ -1076,7 +1107,8 @@ module bsna_tb;
   // Input lanes in filler_inputs give filler on every word of the blocks, and
   // lanes in real_inputs give no filler word, wherever the map routes them.
   task automatic do_expect_blocks(logic [63:0] first, int count, logic [15:0] filler_inputs,
-                               logic [15:0] real_inputs, logic [63:0] map, string what);
+                                  logic [15:0] real_inputs, logic [63:0] map, string what,
+                                  int words);
     for (int k = 0; k < count; k++) begin
       logic [63:0] bsn;
       bsn = first + 64'(k);
@@ -1084,8 +1116,8 @@ module bsna_tb;
         directed(1'b0, $sformatf("%s: block %h never left", what, bsn));
         continue;
       end
-      directed(rec_words[bsn] == 32, $sformatf("%s: block %h left %0d words", what, bsn,
-                                               rec_words[bsn]));
+      directed(rec_words[bsn] == words, $sformatf("%s: block %h left %0d words", what, bsn,
+                                                  rec_words[bsn]));
       for (int j = 0; j < LANES; j++) begin
         int source;
         source = int'(map[4*j +: 4]);
@@ -1176,7 +1208,7 @@ module bsna_tb;
   localparam int OP_EXPECT_BLOCKS    = 15;
 
   int          op_code;
-  bit          op_busy;
+  bit          op_busy = 1'b0;
   logic [7:0]  op_address;
   logic [15:0] op_head;
   logic [31:0] op_value;
@@ -1188,6 +1220,7 @@ module bsna_tb;
   int          op_id;
   int          op_count;
   int          op_period;
+  int          op_words;
   longint      op_expected;
   longint      op_edge;
   logic [63:0] op_bsn;
@@ -1222,7 +1255,8 @@ module bsna_tb;
         OP_EXPECT_COUNTER:  do_expect_counter(op_lane, op_id, op_expected, op_text);
         OP_BURST_PLACE:     op_edge = do_burst_place(op_count, op_period);
         OP_BURST:           do_burst(op_count, op_period);
-        OP_EXPECT_BLOCKS:   do_expect_blocks(op_bsn, op_count, op_filler, op_real, op_map, op_text);
+        OP_EXPECT_BLOCKS:   do_expect_blocks(op_bsn, op_count, op_filler, op_real, op_map, op_text,
+                                             op_words);
         default:            fail($sformatf("bench: unknown operation %0d", op_code));
       endcase
       op_busy = 1'b0;
@@ -1323,7 +1357,9 @@ module bsna_tb;
   endtask
 
   task automatic expect_blocks(logic [63:0] first, int count, logic [15:0] filler_inputs,
-                               logic [15:0] real_inputs, logic [63:0] map, string what);
+                               logic [15:0] real_inputs, logic [63:0] map, string what,
+                               int words = 32);
+    op_words  = words;
     op_bsn    = first;
     op_count  = count;
     op_filler = filler_inputs;

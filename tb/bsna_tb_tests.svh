@@ -49,7 +49,7 @@
     if (wait_frame)
       do_ring_write(REG_CNT_CMD, counter_command(lane, id, clear));
     else
-      void'(ring_frame_push(HEADER_WRITE | header(1'b1, RING_NODE, REG_CNT_CMD),
+      void'(ring_frame_push(header(1'b1, RING_NODE, REG_CNT_CMD),
                             counter_command(lane, id, clear)));
     request_end = ring_pushed;
   endtask
@@ -143,8 +143,8 @@
     map = spread_map();
     configure(4, 1'b1, map);
 
-    // read BSNs cross a 2^32 boundary at the start
-    next_q = {32'h0000_0001 + 32'($urandom_range(0, 255)), 32'h0000_0002};
+    // tags wrap at 2^32 in the steady part
+    next_q = {32'h0000_0001 + 32'($urandom_range(0, 255)), 32'hFFFF_FFF0};
     lanes_default(next_q - 64'd4);
     lag[0] = -95;
     lag[1] = 97;
@@ -281,7 +281,7 @@
       burst(11, 32);
       expect_blocks(burst_q0 - 64'(depth) + 64'd7, 4, 16'hF0F0, 16'h0F0F, map, "on time");
 
-      // counts derived from the edge rules for the two depths of the review
+      // counts derived by hand from the edge rules, at depths 1 and 6
       if (depth == 1 || depth == 6) begin
         expect_counter(0, int'(CNT_LOST), 1, "last on-time edge");
         expect_counter(0, int'(CNT_DROPPED), 1, "last on-time edge");
@@ -306,6 +306,8 @@
     logic [63:0] q0;
     logic [63:0] map;
     logic [63:0] jumped;
+    logic [63:0] half_bsn;
+    logic [63:0] last_read;
     start_up(1'b0);
 
     // a lane stops, the window passes it, then the reference BSN wraps its tags
@@ -318,10 +320,22 @@
       lag[l] = 1;
     burst(6, 32);
     lane_on[5]      = 1'b0;
-    lane_kind[6]    = KIND_HALF;
-    lane_stop_on[6] = 1'b1;
-    lane_stop[6]    = lane_next[6];
+    for (int l = 6; l < 8; l++) begin
+      lane_kind[l]    = KIND_HALF;
+      lane_stop_on[l] = 1'b1;
+      lane_stop[l]    = lane_next[l];
+    end
+    half_bsn = lane_next[7];
     burst(8, 32);
+
+    // The window has passed the open blocks of lanes 6 and 7, which were
+    // aborted then. The rest of the block on lane 7 is ignored.
+    expect_counter(6, int'(CNT_DROPPED), 2, "open block aborted by the window clear");
+    void'(place_words(7, half_bsn, posedge_count + 4, 22, 21, 1'b0));
+    wait_cycles(40);
+    expect_counter(7, int'(CNT_DROPPED), 2, "words after an aborted block");
+    lane_on[7] = 1'b0;
+
     jumped = next_q + (64'd1 << TAG_WIDTH) - 64'd8;
     $display("BENCH reference BSN jumps from %h to %h", next_q, jumped);
     next_q = jumped;
@@ -329,22 +343,77 @@
       lane_next[l] = jumped - 64'd4;
     lane_on[6] = 1'b0;
     burst(10, 32);
-    expect_blocks(jumped - 64'd4, 10, 16'h0060, 16'h0000, MAP_RESET, "stale entries");
-    expect_blocks(jumped, 6, 16'h0060, 16'hFF9F, MAP_RESET, "after the jump");
+    expect_blocks(jumped - 64'd4, 10, 16'h00E0, 16'h0000, MAP_RESET, "stale entries");
+    expect_blocks(jumped, 6, 16'h00E0, 16'hFF1F, MAP_RESET, "after the jump");
 
     // the stopped lanes come back, one of them with a block still open
-    lane_on[5]      = 1'b1;
-    lane_on[6]      = 1'b1;
-    lane_stop_on[6] = 1'b0;
-    lane_kind[6]    = KIND_NORMAL;
-    lane_next[5]    = next_q - 64'd4;
-    lane_next[6]    = next_q - 64'd4;
+    for (int l = 5; l < 8; l++) begin
+      lane_on[l]      = 1'b1;
+      lane_stop_on[l] = 1'b0;
+      lane_kind[l]    = KIND_NORMAL;
+      lane_next[l]    = next_q - 64'd4;
+    end
     burst(8, 32);
     expect_blocks(next_q - 64'd7, 3, 16'h0000, 16'hFFFF, MAP_RESET, "recovered lanes");
     counter_read(5, int'(CNT_LOST), 1'b0, value);
     counter_read(6, int'(CNT_DROPPED), 1'b0, value);
     counter_read(6, int'(CNT_LOST), 1'b0, value);
     counter_read(0, int'(CNT_LOST), 1'b0, value);
+
+    // A jump of 2^TAG_WIDTH + 3 brings five old entries back into the
+    // window by their tags, so only the flush keeps their data out.
+    for (int l = 8; l < LANES; l++)
+      lag[l] = -60;
+    burst(4, 32);
+    jumped = next_q + (64'd1 << TAG_WIDTH) + 64'd2;
+    $display("BENCH reference BSN jumps from %h to %h", next_q, jumped);
+    next_q = jumped;
+    for (int l = 0; l < LANES; l++)
+      lane_next[l] = jumped - 64'd4;
+    burst(8, 32);
+    expect_blocks(jumped - 64'd4, 1, 16'hFFFF, 16'h0000, MAP_RESET, "read start with a flush");
+    expect_blocks(jumped, 4, 16'h0000, 16'h00FF, MAP_RESET, "after the flush");
+    expect_blocks(jumped + 64'd2, 2, 16'h0000, 16'hFFFF, MAP_RESET, "leading lanes after the flush");
+    counter_read(9, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(2, int'(CNT_LOST), 1'b0, value);
+    group_end();
+
+    // Steps of the read BSN below 8 keep the entries that stay in the window.
+    group_begin("flush threshold");
+    configure(6, 1'b1, MAP_RESET);
+    for (int l = 0; l < LANES; l++) begin
+      lag[l]       = 1;
+      lane_next[l] = next_q - 64'd6;
+    end
+    burst(8, 32);
+
+    // lanes 0 to 7 fill the last entry of the window, then the read steps by 7
+    last_read = next_q - 64'd7;
+    for (int l = 0; l < 8; l++) begin
+      void'(place_words(l, next_q - 64'd1, posedge_count + 4, 32, 31, 1'b1));
+      void'(place_words(l, next_q, posedge_count + 36, 32, 31, 1'b1));
+      lane_next[l] = next_q + 64'd1;
+    end
+    wait_cycles(80);
+    next_q += 64'd6;
+    burst(8, 32);
+    expect_blocks(last_read + 64'd7, 1, 16'hFF00, 16'h00FF, MAP_RESET, "step of 7");
+    last_read = next_q - 64'd7;
+    expect_blocks(last_read, 1, 16'h0000, 16'hFFFF, MAP_RESET, "before a step of -7");
+
+    // a step of -7 keeps the entry of the last read, read again 7 blocks later
+    next_q -= 64'd8;
+    burst(8, 32);
+    expect_blocks(last_read, 1, 16'h0000, 16'hFFFF, MAP_RESET, "after a step of -7");
+
+    // a step of -8 flushes
+    next_q -= 64'd9;
+    for (int l = 0; l < LANES; l++)
+      lane_next[l] = next_q - 64'd6;
+    burst(8, 32);
+    expect_blocks(next_q - 64'd14, 1, 16'hFFFF, 16'h0000, MAP_RESET, "step of -8");
+    counter_read(0, int'(CNT_LOST), 1'b0, value);
+    counter_read(12, int'(CNT_DROPPED), 1'b0, value);
     group_end();
 
     // depth 4 to 6 with a lane two blocks early
@@ -384,8 +453,8 @@
   task automatic test_blocks();
     logic [31:0] value;
     logic [63:0] map;
-    int          shapes [3];
-    shapes = '{REF_NORMAL, REF_GAPPED, REF_EXTRA};
+    int          shapes [4];
+    shapes = '{REF_NORMAL, REF_GAPPED, REF_EXTRA, REF_SHORT};
     start_up(1'b0);
     map = random_map(1'b0);
     configure(3, 1'b1, map);
@@ -411,7 +480,7 @@
     lag[14] = 25;   lane_kind[14] = KIND_DUP_SHORT;     kind_every[14] = 3;
     lag[15] = 1;    kind_random[15] = 1'b1;
 
-    for (int phase = 0; phase < 3; phase++) begin
+    for (int phase = 0; phase < 4; phase++) begin
       group_begin($sformatf("blocks reference shape %0d", shapes[phase]));
       ref_kind = shapes[phase];
       burst(8, 64);
@@ -420,12 +489,35 @@
         logic [63:0] bsn;
         bsn = burst_q0 - 64'd3 + 64'(k);
         if (bsn[0])
-          expect_blocks(bsn, 1, 16'h1200, 16'h6DFF, map, "odd block");
+          expect_blocks(bsn, 1, 16'h1200, 16'h6DFF, map, "odd block",
+                        (shapes[phase] == REF_SHORT) ? 20 : 32);
         else
-          expect_blocks(bsn, 1, 16'h323E, 16'h4DC1, map, "even block");
+          expect_blocks(bsn, 1, 16'h323E, 16'h4DC1, map, "even block",
+                        (shapes[phase] == REF_SHORT) ? 20 : 32);
       end
       group_end();
     end
+
+    group_begin("blocks every shape on every lane");
+    ref_kind = REF_NORMAL;
+    for (int l = 0; l < LANES; l++) begin
+      lag[l]         = int'($urandom_range(1, 100));
+      kind_cycle[l]  = 1'b1;
+      kind_random[l] = 1'b0;
+    end
+    burst(104, 64);
+    group_end();
+
+    // A clear that misses its counter, or reaches another, shows in one of
+    // the two passes.
+    group_begin("blocks every counter cleared");
+    for (int l = 0; l < LANES; l++)
+      for (int id = 0; id < 3; id++)
+        counter_read(l, id, 1'b1, value);
+    for (int l = 0; l < LANES; l++)
+      for (int id = 0; id < 3; id++)
+        expect_counter(l, id, 0, "after clear");
+    group_end();
 
     group_begin("blocks counters");
     for (int l = 1; l < 7; l++)
@@ -462,7 +554,9 @@
     maps[8] = spread_map();
     start_up(1'b0);
     configure(2, 1'b1, MAP_RESET);
-    next_q = random_bsn();
+
+    // read BSNs wrap below zero
+    next_q = 64'd1;
     lanes_default(next_q - 64'd2);
     for (int l = 0; l < LANES; l++)
       lag[l] = 1;
@@ -479,6 +573,16 @@
       expect_blocks(burst_q0 - 64'(depth) + 64'd3, 1, 16'h0000, 16'hFFFF, maps[m], "map");
       group_end();
     end
+
+    group_begin("crossbar disabled");
+    configure(4, 1'b0, MAP_REVERSE);
+    valid_seen = 0;
+    burst(3, 32);
+    directed(valid_seen == 0, $sformatf("%0d words while disabled", valid_seen));
+    configure(3, 1'b1, spread_map());
+    burst(4, 32);
+    directed(valid_seen == 4 * 32, $sformatf("%0d words after enabling", valid_seen));
+    group_end();
 
     // The last word of a block and the start word of the next, with a new
     // map and depth applied between them, meet the crossbar in adjacent cycles.
@@ -572,7 +676,7 @@
 
     // back-to-back frames
     value = {$urandom};
-    first = ring_frame_push(HEADER_WRITE | header(1'b1, RING_NODE, REG_MAP_LO), value);
+    first = ring_frame_push(header(1'b1, RING_NODE, REG_MAP_LO), value);
     void'(ring_frame_push(header(1'b0, RING_NODE, REG_MAP_LO), 32'h0));
     void'(ring_frame_push(header(1'b0, 6'h05, REG_MAP_LO), 32'h1234_5678));
     void'(ring_frame_push(header(1'b0, RING_NODE, REG_ID), 32'h0));
@@ -584,7 +688,7 @@
     // a frame cut before its low half writes nothing
     ring_write(REG_CONTROL, 32'h0000_0103);
     first = ring_pushed;
-    ring_push(1'b1, 1'b1, HEADER_WRITE | header(1'b1, RING_NODE, REG_CONTROL));
+    ring_push(1'b1, 1'b1, header(1'b1, RING_NODE, REG_CONTROL));
     ring_push(1'b1, 1'b1, 16'h0000);
     ring_push(1'b1, 1'b0, 16'h0005);
     ring_push(1'b1, 1'b0, 16'h0000);
@@ -593,7 +697,7 @@
 
     // a cut read after a whole write, then a whole frame
     value = {$urandom};
-    first = ring_frame_push(HEADER_WRITE | header(1'b1, RING_NODE, REG_MAP_HI), value);
+    first = ring_frame_push(header(1'b1, RING_NODE, REG_MAP_HI), value);
     ring_push(1'b1, 1'b1, header(1'b0, RING_NODE, REG_CONTROL));
     ring_push(1'b1, 1'b0, 16'h0000);
     ring_wait_seen(first + 5);
@@ -637,6 +741,26 @@
     directed(value >= 2, "lane with lost blocks");
     counter_read(0, int'(CNT_DROPPED), 1'b0, value);
     counter_read(15, int'(CNT_FILLER), 1'b0, value);
+    group_end();
+
+    // Clears while the late lane gives a filler word on every cycle, then
+    // the total once traffic stops, so an increment lost to a clear shows.
+    group_begin("ring counter clear in traffic");
+    begin
+      longint done;
+      longint sum;
+      sum = 0;
+      burst_place(12, 32, done);
+      wait_edge(burst_t0 + 40);
+      for (int i = 0; i < 4; i++) begin
+        counter_read(3, int'(CNT_FILLER), 1'b1, value);
+        sum += value;
+      end
+      wait_edge(done);
+      counter_read(3, int'(CNT_FILLER), 1'b1, value);
+      sum += value;
+      directed(sum == 12 * 32, $sformatf("filler words counted across clears: %0d", sum));
+    end
     group_end();
   endtask
 
@@ -774,7 +898,7 @@
       map = random_map(1'b0);
       configure(1 + ((offset + 3) % 6), 1'b1, map);
       ring_write(REG_CONTROL, 32'h0000_0100 | 32'(1 + ((offset + 4) % 6)));
-      void'(ring_frame_push(HEADER_WRITE | header(1'b1, RING_NODE, REG_APPLY), 32'h1));
+      void'(ring_frame_push(header(1'b1, RING_NODE, REG_APPLY), 32'h1));
       if (offset < 0) begin
         ring_cut_last(-offset);
         ring_reset_push(8 + offset, 1'b0);
@@ -813,6 +937,7 @@
     logic [63:0] map_a;
     longint      done;
     longint      first_high;
+    logic [63:0] last_read;
     start_up(1'b1);
 
     // main reset alone in mid-traffic, start words right after it
@@ -841,6 +966,19 @@
     expect_counter(14, int'(CNT_DROPPED), 1, "start and end word at edge 4");
     expect_counter(15, int'(CNT_DROPPED), 1, "start words in and after the reset");
     expect_counter(12, int'(CNT_LOST), 0, "no reads before an apply");
+
+    // There is no window until the first read start, whatever BSN a start
+    // word carries: BSNs near zero and in the window before the reset.
+    last_read = burst_q0 + 64'd1;
+    void'(place_words(12, 64'd0, posedge_count + 8, 32, 31, 1'b1));
+    void'(place_words(13, 64'd5, posedge_count + 8, 32, 31, 1'b1));
+    void'(place_words(14, last_read, posedge_count + 8, 32, 31, 1'b1));
+    void'(place_words(15, last_read + 64'd3, posedge_count + 8, 32, 31, 1'b1));
+    wait_cycles(50);
+    expect_counter(12, int'(CNT_DROPPED), 2, "BSN 0 with no window");
+    expect_counter(13, int'(CNT_DROPPED), 1, "BSN 5 with no window");
+    expect_counter(14, int'(CNT_DROPPED), 2, "BSN of the last read before the reset");
+    expect_counter(15, int'(CNT_DROPPED), 2, "BSN in the window before the reset");
     counter_read(0, int'(CNT_DROPPED), 1'b0, value);
     apply_now();
     for (int l = 0; l < LANES; l++) begin
@@ -937,19 +1075,19 @@
     group_begin("main reset in a counter request");
     answered_before = 0;
     answered_after  = 0;
-    for (int offset = 0; offset < 66; offset += 3) begin
+    for (int offset = 0; offset < 120; offset++) begin
       int     events;
       int     lane;
       longint start;
       longint first_high;
-      events = 1 + (offset / 3) % 4;
-      lane   = (offset / 3) % LANES;
+      events = 1 + offset % 4;
+      lane   = offset % LANES;
       for (int i = 0; i < events; i++)
         void'(place_words(lane, random_bsn(), posedge_count + 3 + 2 * i, 1, 0, 1'b1));
       wait_cycles(12);
       @(ring_tick);
       start = posedge_count;
-      counter_request(lane, int'(CNT_DROPPED), (offset / 3) % 2 == 1, 1'b0);
+      counter_request(lane, int'(CNT_DROPPED), offset % 2 == 1, 1'b0);
       first_high = main_reset_place(start + 4 + offset, 16);
       counter_answer(value);
       directed(value == events || value == 0,
@@ -967,12 +1105,12 @@
     group_begin("main reset in an apply");
     applied     = 0;
     not_applied = 0;
-    for (int offset = 0; offset < 66; offset += 3) begin
+    for (int offset = 0; offset < 120; offset++) begin
       int          depth;
       longint      start;
       longint      first_high;
       logic [63:0] probe;
-      depth = 1 + (offset / 3) % 6;
+      depth = 1 + offset % 6;
       ring_write(REG_CONTROL, 32'h0000_0100 | 32'(depth));
       ring_write(REG_MAP_LO, {$urandom});
       @(ring_tick);
@@ -1068,19 +1206,20 @@
   // Selection
   // ==========================================================================
 
+  // about three times the run's own length, so a hang ends soon
   function automatic longint test_watchdog_ns(string name);
     case (name)
-      "workload":    return 20000;
+      "workload":    return 15000;
       "duplicate":   return 20000;
       "ontime":      return 40000;
-      "stale":       return 30000;
-      "blocks":      return 30000;
+      "stale":       return 20000;
+      "blocks":      return 75000;
       "crossbar":    return 30000;
-      "ring":        return 40000;
-      "handshake":   return 60000;
-      "reset":       return 40000;
-      "reset_sweep": return 60000;
-      "random":      return 30000;
+      "ring":        return 45000;
+      "handshake":   return 75000;
+      "reset":       return 35000;
+      "reset_sweep": return 180000;
+      "random":      return 25000;
       default:       return 1000;
     endcase
   endfunction
