@@ -56,7 +56,7 @@ M5_PITCH          = 0.048
 M5_OFFSET         = 0.012
 
 # slice core and macro keep-outs
-SLICE_CORE_MARGIN = 1.08
+SLICE_CORE_MARGIN = 0.54
 SRAM_INSET        = 0.5
 SRAM_HALO_X       = 2.0
 SRAM_HALO_Y       = 1.08
@@ -74,3 +74,12 @@ def snap_down(value, grid, origin=0.0):
 
 # crossbar core
 XBAR_CORE_MARGIN  = 0.54
+
+# top core and block keep-outs
+TOP_CORE_MARGIN   = 0.54
+BLOCK_HALO_X      = 1.08
+BLOCK_HALO_Y      = 0.54
+
+# top units of the west region (reference, pacer, ring node, crossings),
+# kept near their west-edge pins and the channel
+WEST_UNITS        = (10.0, 8.0, 70.0, 68.0)

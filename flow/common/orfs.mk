@@ -1,0 +1,26 @@
+# ============================================================================
+# orfs.mk
+# ORFS invocation and content stamps for the level targets
+# ============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+ORFS_THREADS  ?= 8
+
+# The platform assigns DONT_USE_CELLS itself, so only make's command line can
+# add to it. Yosys maps flops to DFFHQx4, which has no scan twin. Once the
+# scan swap has put SDFH flops in, the resizer must be free to size them, so
+# the stages after synthesis take SDF* off the list.
+ASAP7_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ASAP7_DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 NUM_CORES=$(ORFS_THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
+ORFS_LAYOUT    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 NUM_CORES=$(ORFS_THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE_LAYOUT)'
+
+# A stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so stages follow file content rather than checkout dates.
+STAMP          = $(ROOT)/flow/common/stamp.sh
+
+.PHONY: FORCE
+FORCE:
