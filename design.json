@@ -79,7 +79,9 @@
   "spec": "doc/specification.rst",
   "model": "model/bsna_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "bsna_slice",
+    "bsna_xbar"
   ],
   "platform": "asap7",
   "flow": {

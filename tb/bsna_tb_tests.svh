@@ -508,15 +508,15 @@
     burst(104, 64);
     group_end();
 
-    // A clear that misses its counter, or reaches another, shows in one of
-    // the two passes.
+    // Each counter is read again right after its clear, before any other
+    // clear, so a clear that misses its counter or reaches another shows.
     group_begin("blocks every counter cleared");
-    for (int l = 0; l < LANES; l++)
-      for (int id = 0; id < 3; id++)
+    for (int l = 0; l < LANES; l++) begin
+      for (int id = 0; id < 3; id++) begin
         counter_read(l, id, 1'b1, value);
-    for (int l = 0; l < LANES; l++)
-      for (int id = 0; id < 3; id++)
-        expect_counter(l, id, 0, "after clear");
+        expect_counter(l, id, 0, "right after its clear");
+      end
+    end
     group_end();
 
     group_begin("blocks counters");
