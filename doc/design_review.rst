@@ -40,8 +40,8 @@ run of the top-level testbench.
      - An accepted start word writes its tag with the state filling at W3. A
        start word whose tag is held as filling or valid is a duplicate and
        is dropped (interface specification, sections 2.1 and 2.5).
-     - ``+test=duplicate_next_cycle``, whole and truncated copies at depths
-       1 and 6. ``make model`` (pipeline model).
+     - ``+test=duplicate``, whole and truncated copies at depths 1 and 6.
+       ``make model`` (pipeline model).
    * - R2
      - Entries were cleared only by a new write. A lane that stopped kept
        its valid entries, and after 2^TAG_WIDTH blocks (122 s at 32 bits)
@@ -50,8 +50,15 @@ run of the top-level testbench.
      - serious
      - At every read start word, each entry whose tag is not the BSN of the
        window that maps to it returns to empty, filling entries included.
-     - ``+test=lane_stop_bsn_wrap``, in which a lane stops and the reference
-       BSN then jumps by 2^TAG_WIDTH, expecting filler. ``make model`` (slot
+       The window clear alone keeps every entry when the reference BSN
+       jumps by exactly 2^TAG_WIDTH, since the tags then match, so a read
+       start that moves the read BSN by 8 or more carries a flush that
+       empties every entry, and an open block whose entry is emptied is
+       aborted (interface specification, section 2.1).
+     - ``+test=stale``, in which lanes stop, the window passes them and the
+       reference BSN then jumps by 2^TAG_WIDTH - 8 and by 2^TAG_WIDTH + 3,
+       expecting filler. The reference model's scenario of a jump by
+       exactly 2^TAG_WIDTH (``make model-test``). ``make model`` (slot
        model at a small tag width).
    * - R3
      - The counter select and clear were part of the applied configuration,
@@ -59,8 +66,8 @@ run of the top-level testbench.
      - minor
      - Counter requests use their own handshake through COUNTER_CMD, and a
        clear acts once (interface specification, section 4.4).
-     - ``+test=counter_read_during_map``, reading counters while the map is
-       half written and while an apply is in flight.
+     - ``+test=handshake``, reading counters while the map is half written
+       and while an apply is in flight.
    * - R4
      - Depth raised from 4 to 6 while a lane ran 2 blocks early. Block 102
        was accepted into the slot of block 94, whose old tag stayed until the
@@ -69,9 +76,11 @@ run of the top-level testbench.
      - serious
      - The tag is written at the start word with the state filling. The read
        start requires the state valid, and once a word is filler the rest of
-       the block is filler. The passing window also empties the entry.
-     - ``+test=depth_raise_early_lane``, with that depth change and lane
-       skew. ``make model`` (slot model).
+       the block is filler. The passing window also empties the entry, and
+       aborts the block that is filling it.
+     - ``+test=stale``, with that depth change and lane skew.
+       ``+test=random`` with seeds 1 and 2, with depth changes and random
+       lane lags. ``make model`` (slot model).
    * - R5
      - A ring reset arrived while the main side held a counter answer. After
        the reset the ring either took an answer it had not asked for, with
@@ -80,9 +89,8 @@ run of the top-level testbench.
      - On the synchronized ring reset the main side of both handshakes
        returns to idle. Counter ready is set only by an answer to a request
        written after the reset (interface specification, section 5.2).
-     - ``+test=ring_reset_in_handshake``, with the ring reset in each cycle
-       of a counter read and of an apply, then an access right after the
-       reset.
+     - ``+test=handshake``, with the ring reset in each cycle of a counter
+       read and of an apply, then an access right after the reset.
    * - R6
      - The partitions registered the reset while the top did not, so a
        start word taken by a W1 register in its first cycle out of reset
@@ -90,8 +98,8 @@ run of the top-level testbench.
      - minor
      - The main reset reaches every level through the same number of
        register stages (interface specification, section 5.1).
-     - ``+test=start_after_main_reset``, with a start word in the first cycle
-       after the main reset ends.
+     - ``+test=reset``, with start words in the last ignored cycle and the
+       first cycle after the main reset ends.
    * - R7
      - After a ring reset the ring registers held their reset values while
        the main domain kept the old map, so an apply that was meant to change
@@ -99,8 +107,7 @@ run of the top-level testbench.
      - minor
      - An apply copies every field, and STATUS bit 3 shows that a ring reset
        came after the last apply.
-     - ``+test=ring_reset_depth_apply``, with a ring reset, a depth write and
-       an apply.
+     - ``+test=handshake``, with a ring reset, a depth write and an apply.
    * - R8
      - The SRAM view charges 1.345 pJ on each edge of each clock pin, so two
        ungated clock pins make an SRAM 6 mW, not 3 mW, and the IR shares had
@@ -156,5 +163,5 @@ run of the top-level testbench.
      - minor
      - The interface specification gives the write path's stages (section
        2.3) and the last on-time end word at each depth (section 2.4).
-     - ``+test=on_time_limit``, with the end word at that edge and one edge
-       later, at depths 1 and 6.
+     - ``+test=ontime``, with the end word at that edge and one edge later,
+       at every depth.

@@ -193,6 +193,7 @@ class BsnaModel:
         self.counter_log = []
         self.apply_done_log = []
         self.counter_done_log = []
+        self.flush_log = []
 
         # main domain
         self.reset_sync = [0, 0]
@@ -224,7 +225,11 @@ class BsnaModel:
         self.read_bsn = 0
         self.word = BLOCK_WORDS
         self.block_read = False
+        self.flush = False
         self.pacer_out = None
+
+        # read BSN of the previous read start, none after a main reset
+        self.last_read_bsn = None
 
         # read pipeline
         self.e3 = None
@@ -325,17 +330,24 @@ class BsnaModel:
         increments = [[0, 0, 0] for _ in range(LANES)]
         window = self.window
         moved = False
+        flush = False
 
-        # E4 tag compare and window move
+        # E4 tag compare, flush and window move
         new_e4 = None
         if self.e3 is not None:
             record = self.e3
             sop = record[0]
+            flush = sop and record[4]
             read_tag = record[2] & self.tag_mask
             entry = read_tag & (ENTRIES - 1)
+            if flush:
+                self.flush_log.append({"edge": self.edge, "bsn": record[2]})
             oks = []
             for lane in range(LANES):
                 hit = self.state[lane][entry] == VALID and self.tags[lane][entry] == read_tag
+
+                # a read start with a flush misses, whatever its entry holds
+                hit = hit and not flush
                 ok = hit if sop else (hit and self.word_ok[lane])
                 if sop and not hit:
                     increments[lane][LOST] += 1
@@ -387,7 +399,7 @@ class BsnaModel:
         # W3 write logic and tag update
         new_w3_write = [None] * LANES
         for lane in range(LANES):
-            self._write_logic(lane, window, moved, increments, new_w3_write)
+            self._write_logic(lane, window, moved, flush, increments, new_w3_write)
 
         # pipeline registers
         self.e9 = self.e8
@@ -432,7 +444,7 @@ class BsnaModel:
                                bsns[lane] & self.tag_mask)
         return words
 
-    def _write_logic(self, lane, window, moved, increments, new_w3_write):
+    def _write_logic(self, lane, window, moved, flush, increments, new_w3_write):
         state = self.state[lane]
         tags = self.tags[lane]
         lane_word = self.w2[lane]
@@ -440,10 +452,27 @@ class BsnaModel:
         abort_entry = None
         start = None
 
+        # window clear and flush, judged on the tags before the edge
+        cleared = []
+        if moved:
+            for entry in range(ENTRIES):
+                if state[entry] == EMPTY:
+                    continue
+                if flush or tags[entry] != self.window_tag(window, entry):
+                    cleared.append(entry)
+
+        # An open block whose entry is emptied here is aborted at this edge,
+        # so the word judged with it is not written and later words up to
+        # the next start word are ignored.
+        block = self.open_block[lane]
+        if block is not None and block[0] in cleared:
+            increments[lane][DROPPED] += 1
+            self.open_block[lane] = None
+            block = None
+
         # lane word at W3
         if lane_word is not None:
             sop, eop, data, tag = lane_word
-            block = self.open_block[lane]
             if sop:
                 if block is not None:
                     abort_entry = block[0]
@@ -474,13 +503,6 @@ class BsnaModel:
                         increments[lane][DROPPED] += 1
                     self.open_block[lane] = None
 
-        # passing-window clear, judged on the tags before the edge
-        cleared = []
-        if moved:
-            for entry in range(ENTRIES):
-                if state[entry] != EMPTY and tags[entry] != self.window_tag(window, entry):
-                    cleared.append(entry)
-
         # lowest priority first: set, clear, abort, start
         if set_entry is not None:
             state[set_entry] = VALID
@@ -501,11 +523,23 @@ class BsnaModel:
             self.read_bsn = (ref_bsn - self.active[0]) & BSN_MASK
             self.word = 0
             self.block_read = bool(self.active[1])
+            if self.block_read:
+                self.flush = self.flush_needed(self.last_read_bsn, self.read_bsn)
+                self.last_read_bsn = self.read_bsn
         elif self.word < BLOCK_WORDS:
             self.word += 1
         if self.block_read and self.word < BLOCK_WORDS:
-            return (bool(ref_sop), self.word, self.read_bsn, self.active[2])
+            return (bool(ref_sop), self.word, self.read_bsn, self.active[2],
+                    bool(ref_sop) and self.flush)
         return None
+
+    @staticmethod
+    def flush_needed(last_read_bsn, read_bsn):
+        """A step of 8 or more either way modulo 2^64, or no previous read start"""
+        if last_read_bsn is None:
+            return True
+        step = (read_bsn - last_read_bsn) & BSN_MASK
+        return ENTRIES <= step <= BSN_MASK + 1 - ENTRIES
 
     def _update_counters(self, increments):
         active = self.counter_active

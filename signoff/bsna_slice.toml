@@ -63,11 +63,21 @@ output_ns = [0.0, 0.645]
 
 [[timing.port]]
 name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.700]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.645]
+
+[[timing.port]]
+name      = ["scan_in*", "lane_*", "rd_*", "cnt_req", "cnt_lane*", "cnt_id*", "cnt_clear", "rst_n"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 
 [[timing.port]]
-name      = ["scan_out*"]
+name      = ["scan_out*", "aln_*", "cnt_ack", "cnt_data*"]
 modes     = ["shift"]
 output_ns = [0.0, 4.0]
 

@@ -354,7 +354,7 @@ class SlotRules(AlignerCase):
         for bsn in range(first + 1, first + count):
             stimulus.block(1, bsn, stimulus.ref_start(bsn) + 2)
 
-        # a slow block that leaves the window at the switch and comes back open
+        # a slow block that the window passes at the switch, before its end
         if switch is not None:
             stimulus.block(2, switch + 2, stimulus.ref_start(switch) - 10, spacing=2)
 
@@ -389,8 +389,212 @@ class SlotRules(AlignerCase):
             self.assertFiller(bench, bsn, 0)
         for bsn in range(switch - 4, first + count - 6):
             self.assertData(bench, bsn, 1)
-        self.assertData(bench, switch + 2, 2)
-        self.assertCounters(bench, 2, dropped=0)
+
+        # the window clear of the slow block's entry aborts it
+        self.assertFiller(bench, switch + 2, 2)
+        self.assertCounters(bench, 2, dropped=1)
+        self.assertEqual(len(bench.model.flush_log), 1)
+
+
+# ============================================================================
+# Flush and the abort at the window clear (contract section 2.1, review R2)
+# ============================================================================
+
+class Flush(AlignerCase):
+
+    def flushed(self, bench):
+        return [record["bsn"] for record in bench.model.flush_log]
+
+    def test_r2_lane_stops_then_jump_by_tag_wrap(self):
+        for tag_width in (None, 20):
+            with self.subTest(tag_width=tag_width):
+                self.reference_jump_case(tag_width)
+
+    def reference_jump_case(self, tag_width):
+        bench = started(tag_width=tag_width)
+        wrap = 1 << bench.model.tag_width
+        bench.configure(depth=4)
+        stimulus = bench.stimulus
+
+        # blocks 100 to 107 on lane 0, then the lane stops
+        start = reference_run(bench, 100, 11)
+        for bsn in range(100, 108):
+            stimulus.block(0, bsn, stimulus.ref_start(bsn) + 1)
+
+        # the next start word carries 111 + 2^TAG_WIDTH instead of 111
+        jump = start + 11 * 32
+        stimulus.reference(111 + wrap, jump, 4)
+        bench.run_to(jump + 4 * 32 + 20)
+        self.assertClean(bench)
+
+        self.assertEqual(bench.recorder.find(107 + wrap)[0]["edge"], jump + 9)
+        for bsn in range(96, 100):
+            self.assertFiller(bench, bsn, 0)
+        for bsn in range(100, 107):
+            self.assertData(bench, bsn, 0)
+        for bsn in range(107 + wrap, 111 + wrap):
+            self.assertFiller(bench, bsn, 0)
+        self.assertCounters(bench, 0, lost=8, filler=8 * 32, dropped=0)
+        self.assertEqual(self.flushed(bench), [96, 107 + wrap])
+
+    def test_flush_threshold(self):
+        wrap = 1 << m.package_constants()["TAG_WIDTH"]
+        for step in (7, -7, 8, -8, wrap + 7, -wrap - 7):
+            with self.subTest(step=step):
+                self.threshold_case(step)
+
+    def threshold_case(self, step):
+        bench = started()
+        bench.configure(depth=4)
+        stimulus = bench.stimulus
+
+        # reads 996 to 1001, every lane holding 998 to 1001
+        reference_run(bench, 1000, 6)
+        for lane in range(LANES):
+            for bsn in range(998, 1002):
+                stimulus.block(lane, bsn, stimulus.ref_start(bsn + 2) + 2)
+        last = stimulus.ref_start(1005)
+
+        # lane 1 also holds 1008, the one BSN shared with the window of 1008
+        stimulus.block(1, 1008, last + 10)
+
+        # one read at 1001 + step, then 1001 again
+        moved = (1001 + step) & m.BSN_MASK
+        jump = last + 96
+        stimulus.reference(moved + 4, jump, 1)
+        stimulus.reference(1005, jump + 32, 1)
+        bench.run_to(jump + 3 * 32)
+        self.assertClean(bench)
+
+        if step == 7:
+            self.assertData(bench, moved, 1)
+        else:
+            self.assertFiller(bench, moved, 1)
+        if step == -7:
+            self.assertData(bench, 1001, 0, index=1)
+        else:
+            self.assertFiller(bench, 1001, 0, index=1)
+        kept = abs(step) < 8
+        self.assertEqual(self.flushed(bench), [996] if kept else [996, moved, 1001])
+
+    def test_start_word_at_flush_edge(self):
+        bench = started()
+        wrap = 1 << bench.model.tag_width
+        bench.configure(depth=4)
+        stimulus = bench.stimulus
+        start = reference_run(bench, 2000, 8)
+        jump = start + 8 * 32
+        stimulus.reference(2008 + wrap, jump, 4)
+        read = 2004 + wrap
+
+        # start words sampled one edge after the jump meet the flush at W3
+        stimulus.block(0, read + 2, jump + 1)
+        stimulus.block(1, 2005, stimulus.ref_start(2004) + 2)
+        stimulus.block(1, read + 1, jump + 1, salt=1)
+        stimulus.block(2, 2006, jump - 20)
+        stimulus.block(3, 2006, jump - 20, length=21, eop_index=-1)
+        stimulus.block(3, read + 3, jump + 1)
+        stimulus.block(4, 2006, jump - 20, length=21, eop_index=-1)
+        stimulus.block(4, read + 2, jump + 1)
+        bench.run_to(jump + 4 * 32 + 20)
+        self.assertClean(bench)
+
+        # accepted on the entries before the flush, filling after it
+        self.assertData(bench, read + 2, 0)
+        self.assertCounters(bench, 0, dropped=0)
+
+        # a duplicate of the valid entry that the flush empties
+        self.assertFiller(bench, read + 1, 1)
+        self.assertCounters(bench, 1, dropped=1)
+
+        # the open block is aborted and its last words ignored
+        self.assertFiller(bench, read + 2, 2)
+        self.assertCounters(bench, 2, dropped=1)
+
+        # a restart at the flush edge aborts the open block once
+        self.assertData(bench, read + 3, 3)
+        self.assertCounters(bench, 3, dropped=1)
+
+        # a restart of the open block's tag is a duplicate, so it adds two
+        self.assertFiller(bench, read + 2, 4)
+        self.assertCounters(bench, 4, dropped=2)
+        self.assertEqual(self.flushed(bench), [1996, read])
+
+    def test_window_clear_aborts_stalled_block(self):
+        bench = started()
+        wrap = 1 << bench.model.tag_width
+        bench.configure(depth=4)
+        stimulus = bench.stimulus
+        block = 3000
+
+        # reads 2996 to 3003; lane 0 stops after word 9 of block 3000
+        start = reference_run(bench, block, 8)
+        stimulus.block(0, block, stimulus.ref_start(block) + 2, length=10, eop_index=-1)
+        stimulus.block(1, block, stimulus.ref_start(block) + 2)
+        bench.run_to(start + 8 * 32 + 20)
+        self.assertFiller(bench, block, 0)
+        self.assertData(bench, block, 1)
+
+        # aborted when the read start of 3001 passes it
+        self.assertCounters(bench, 0, dropped=1)
+
+        # window tags back round to 3000, then the rest of the block
+        jump = bench.model.edge + 40
+        stimulus.reference(block + 8 + wrap - 8, jump, 5)
+        for word in range(22):
+            stimulus.lane_word(jump + 10 + word, 0, eop=1 if word == 21 else 0,
+                               data=m.word_data(0, block, word + 10))
+        bench.run_to(jump + 5 * 32 + 20)
+        self.assertClean(bench)
+
+        self.assertFiller(bench, block + wrap, 0)
+        self.assertFiller(bench, block + wrap, 1)
+        self.assertCounters(bench, 0, lost=13, filler=13 * 32, dropped=1)
+        self.assertCounters(bench, 1, dropped=0)
+        self.assertEqual(self.flushed(bench), [2996, block + wrap - 4])
+
+    def test_depth_change_does_not_flush(self):
+        for old, new in ((4, 6), (6, 1)):
+            with self.subTest(old=old, new=new):
+                self.depth_step_case(old, new)
+
+    def depth_step_case(self, old, new):
+        bench = started()
+        bench.configure(depth=old)
+        stimulus = bench.stimulus
+        first = 4000
+        count = 20
+
+        # every lane one cycle behind the reference, on time at every depth
+        reference_run(bench, first, count)
+        for lane in range(LANES):
+            stimulus.stream(lane, first + 1, count - 1, stimulus.ref_start(first + 1) + 1)
+        bench.stage(depth=new)
+        bench.run_to(stimulus.ref_start(first + 8))
+        capture = bench.apply()
+        switch = min(bsn for bsn, edge in stimulus.ref_starts.items() if edge >= capture)
+        bench.run_to(stimulus.ref_start(first + count - 1) + 60)
+        self.assertClean(bench)
+
+        # the read BSN steps by new - old + 1, and the entries it keeps give data
+        read = [block["bsn"] for block in bench.recorder.blocks]
+        position = read.index(switch - 1 - old)
+        self.assertEqual(read[position + 1], switch - new)
+        passed = switch - new if new > old else None
+        misses = 0
+        for index, bsn in enumerate(read):
+            again = read[:index].count(bsn)
+            for lane in range(LANES):
+                if bsn <= first or (bsn == passed and again):
+                    self.assertFiller(bench, bsn, lane, index=again)
+                else:
+                    self.assertData(bench, bsn, lane, index=again)
+            if bsn <= first or (bsn == passed and again):
+                misses += 1
+        self.assertEqual(misses, old + 1 + (1 if new > old else 0))
+        for lane in (0, 15):
+            self.assertCounters(bench, lane, lost=misses, dropped=0)
+        self.assertEqual(self.flushed(bench), [first - old])
 
 
 # ============================================================================
