@@ -1,0 +1,27 @@
+run,level,commit_or_state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+xbar_01,bsna_xbar,56d8b75 (rtl/bsna_xbar.sv sha256 78fbb0a0),1_synth,,,,,,2612,15280,synthesized: 15280 cells without 2882 buffers and ties; 2337 flops
+xbar_01,bsna_xbar,56d8b75 (rtl/bsna_xbar.sv sha256 78fbb0a0),3_place,162.7,0.0,-0.6,,,2838,19365,func SS derated with scan; 44.7% utilization; SLVT 21.3%; hold before repair
+xbar_02,bsna_xbar,56d8b75 (rtl/bsna_xbar.sv sha256 78fbb0a0),global route,,,,0,,2838,19365,no overflow on M2-M6; map in build/xbar/congestion/congestion.png
+slice_01,bsna_slice,f8b3b4e + uncommitted slice RTL and flow,1_synth,,,,,,2045,15088,TAG_WIDTH 32: 15088 cells without 1159 buffers and ties (16247 in all); 2513 flops; SLVT 16.3%
+slice_01,bsna_slice,f8b3b4e + uncommitted slice RTL and flow (TAG_WIDTH 40 trial),1_synth,,,,,,2429,17986,trial width nearest 18000 cells (41 gives 18135); 2817 flops
+slice_02,bsna_slice,f8b3b4e + uncommitted slice RTL and flow,2_4_floorplan_pdn,,,,,,,,pdngen ran twice and was stopped at 28 min and 23 GB; grid step 11 s once fixed
+slice_03,bsna_slice,f8b3b4e + uncommitted slice RTL and flow,3_place,-852.0,,,,,,,SE net daisy-chained by repair_design (101 buffers in series)
+slice_03,bsna_slice,f8b3b4e + uncommitted slice RTL and flow,3_place,-10.2,-205.7,,,,,,SE tree built by scan_stitch.tcl; misses left on SE with a 500 ps scan_en budget
+slice_04,bsna_slice,f8b3b4e + uncommitted slice RTL and flow,3_place,1.3,0.0,-10.5,,,2392,17217,pins fixed so the place stage keeps them; floorplan check passes
+slice_05,bsna_slice,f8b3b4e + uncommitted slice RTL and flow,3_3_place_gp,25.7,0.0,-9.6,,,2395,17240,flow SDC func SS derated with scan; ideal clocks; 48.3% utilization; SLVT 10.2%
+slice_05,bsna_slice,f8b3b4e + uncommitted slice RTL and flow,3_place,29.2,0.0,-9.2,,,2396,17242,48.3% utilization; SLVT 10.2%; hold before repair; CI and floorplan checks pass
+slice_05,bsna_slice,f8b3b4e + uncommitted slice RTL and flow (TAG_WIDTH 40 trial),3_3_place_gp,-8.4,-8.4,-9.3,,,2826,20584,52.8% utilization
+slice_05,bsna_slice,f8b3b4e + uncommitted slice RTL and flow (TAG_WIDTH 40 trial),3_place,-9.8,-21.4,-9.3,,,2827,20586,52.8% utilization; worst read_sop to abort_entry (18 stages)
+slice_06,bsna_slice,f8b3b4e + uncommitted slice RTL and flow,4_1_cts,0.4,0.0,-39.1,,,,,stock tree trial; 2522 hold buffers; SRAM clock pins 230 ps before the flops
+slice_07,bsna_slice,f8b3b4e + uncommitted slice RTL and flow,3_3_place_gp,,,,,,,,ci_checks and check_floorplan seen to fail on a missing SDC port and a flipped SRAM
+slice_05,bsna_slice,f8b3b4e + uncommitted slice RTL (TAG_WIDTH 40 and rd_flush) and flow,1_synth,,,,,,2404,17775,19123 cells in all; 2818 flops; SLVT 14.6%; TAG_WIDTH 41 would give 17995
+slice_05,bsna_slice,f8b3b4e + uncommitted slice RTL (TAG_WIDTH 40 and rd_flush) and flow,3_3_place_gp,-12.2,-35.2,-6.9,,,2823,20564,flow SDC func SS derated with scan; ideal clocks; 52.7% utilization
+slice_05,bsna_slice,f8b3b4e + uncommitted slice RTL (TAG_WIDTH 40 and rd_flush) and flow,3_place,-12.0,-31.5,-7.9,,,2823,20566,52.7% utilization; SLVT 8.4%; worst read_valid to u_write.open (18 stages); CI and floorplan checks pass
+top_01,bsna_top,56d8b75 + uncommitted top flow,3_5_place_dp,,,,,,,,DPL-0036: 2925 free cells inside the regions could not be legalized; regions released before legalization
+top_02,bsna_top,56d8b75 + uncommitted top flow,3_place,-819.4,-31277.0,1.0,,,2282,14668,pacer gates pushed out of the west region by global placement; scan ports -263.4 ps in func
+top_02,bsna_top,56d8b75 + uncommitted top flow,3_place,-180.7,-1569.4,0.1,,,2283,14448,logic joins its loads' region; ports buffered after global placement; flow drops scan_en and test_mode setup
+top_03,bsna_top,f22049b + uncommitted top flow,3_place,-434.4,-74233.2,0.2,,,3728,21316,stale slice view with its read and output pins on the north edge; 320 ps slew limit added
+top_03,bsna_top,f22049b (top RTL as committed) + uncommitted top flow,3_place,107.1,0.0,-0.7,,,2160,14148,slice views rewritten from the slice's current database; west units in a 60 by 60 um box
+top_04,bsna_top,f22049b (top RTL as committed) + uncommitted top flow,1_synth,,,,,,1406,9046,top's own logic without 221 buffers and ties; 3656 flops; blocks as Liberty views
+top_04,bsna_top,f22049b (top RTL as committed) + uncommitted top flow,3_place,103.8,0.0,-0.6,,,2161,14159,func SS derated with scan; ideal clocks; 49.6% utilization with blocks; SLVT 2.0%; hold before repair
+xbar_03,bsna_xbar,56d8b75 + uncommitted xbar flow,3_3_place_gp,,,,,,,,ci_checks and check_floorplan pass; check_floorplan seen to fail on a moved pin and a cut chain
