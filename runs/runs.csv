@@ -25,3 +25,5 @@ top_03,bsna_top,f22049b (top RTL as committed) + uncommitted top flow,3_place,10
 top_04,bsna_top,f22049b (top RTL as committed) + uncommitted top flow,1_synth,,,,,,1406,9046,top's own logic without 221 buffers and ties; 3656 flops; blocks as Liberty views
 top_04,bsna_top,f22049b (top RTL as committed) + uncommitted top flow,3_place,103.8,0.0,-0.6,,,2161,14159,func SS derated with scan; ideal clocks; 49.6% utilization with blocks; SLVT 2.0%; hold before repair
 xbar_03,bsna_xbar,56d8b75 + uncommitted xbar flow,3_3_place_gp,,,,,,,,ci_checks and check_floorplan pass; check_floorplan seen to fail on a moved pin and a cut chain
+slice_08,bsna_slice,e7b951a,1_synth,,,,,,4692,17995,TAG_WIDTH 41 nearest 18000 on the RTL with the flush (40 gives 17775); 2856 flops
+slice_08,bsna_slice,e7b951a,3_place,-45.9,-774.9,-7.5,,,2847,20593,53.0% utilization; SLVT 9.4%; worst read_valid to abort_entry through the window bypass

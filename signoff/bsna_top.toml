@@ -55,13 +55,38 @@ load_ff   = 4
 
 [[timing.port]]
 name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = ["scan_in*", "ring_in_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 
 [[timing.port]]
-name      = ["scan_out*"]
+name      = ["scan_out*", "ring_out_*"]
 modes     = ["shift"]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["rx_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["ref_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.330]
+
+[[timing.port]]
+name      = ["out_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.360]
 
 # ----------------------------------------------------------------------------
 # Scan

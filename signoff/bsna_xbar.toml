@@ -50,11 +50,21 @@ output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["scan_in*", "xin_*", "map_*", "rst_n"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 
 [[timing.port]]
-name      = ["scan_out*"]
+name      = ["scan_out*", "xout_*"]
 modes     = ["shift"]
 output_ns = [0.0, 4.0]
 

@@ -71,19 +71,19 @@ set_load 2 [all_outputs]
 # Port budgets, version 1
 # ============================================================================
 
-# Delays count from the mean clock arrival at the registers. The shift
-# column keeps the func values in absolute time, except on the scan ports,
-# and the flow uses the func column.
+# Delays count from the mean clock arrival at the registers, as derived in
+# the specification, section 5.3. Shift mode gives every data port 4 ns of
+# its 10 ns period, and the flow uses the func column.
 #
 #   direction  ports                        func         shift
 #                                           max   min    max   min
 set budgets {
-    input   {xin_data xin_filler}           500   0      500   0
-    input   {map_data map_load}             400   0      400   0
-    input   {rst_n}                         500   0      500   0
+    input   {xin_data xin_filler}           660   0     4000   0
+    input   {map_data map_load}             600   0     4000   0
+    input   {rst_n}                         600   0     4000   0
     input   {scan_en test_mode}             500   0      500   0
     input   {scan_in}                       500   0     4000   0
-    output  {xout_data xout_filler}         400   0      400   0
+    output  {xout_data xout_filler}         560   0     4000   0
     output  {scan_out}                      500   0     4000   0
 }
 
