@@ -24,11 +24,9 @@ module bsna_lane #(
   input  logic [4:0]                 read_word,
   input  logic [TAG_WIDTH-1:0]       read_bsn,
 
-  // window after the edge
-  input  logic                       window_valid,
-  input  logic [2:0]                 window_low,
-  input  logic [TAG_WIDTH-1:3]       window_high,
-  input  logic [7:0]                 window_wraps,
+  // window before the edge
+  input  logic                       window_exists,
+  input  logic [TAG_WIDTH-1:0]       window_bsn,
 
   // aligned lane
   output logic [63:0]                aligned_data,
@@ -79,9 +77,10 @@ module bsna_lane #(
     .lane_eop          (lane_eop),
     .lane_data         (lane_data),
     .lane_bsn          (lane_bsn),
-    .window_valid      (window_valid),
-    .window_low        (window_low),
-    .window_high       (window_high),
+    .read_start        (read_start),
+    .read_bsn          (read_bsn),
+    .window_exists     (window_exists),
+    .window_bsn        (window_bsn),
     .entry_busy        (entry_busy),
     .entry_clear       (entry_clear),
     .entry_tag         (entry_tag),
@@ -115,8 +114,7 @@ module bsna_lane #(
     .set_entry       (set_entry),
     .window_move     (read_start),
     .flush           (read_flush),
-    .window_high     (window_high),
-    .window_wraps    (window_wraps),
+    .read_bsn        (read_bsn),
     .entry_valid     (entry_valid),
     .entry_busy      (entry_busy),
     .entry_clear     (entry_clear),

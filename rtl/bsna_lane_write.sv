@@ -17,10 +17,11 @@ module bsna_lane_write #(
   input  logic [63:0]                lane_data,
   input  logic [TAG_WIDTH-1:0]       lane_bsn,
 
-  // window after the edge
-  input  logic                       window_valid,
-  input  logic [2:0]                 window_low,
-  input  logic [TAG_WIDTH-1:3]       window_high,
+  // read start (E3) and window before the edge
+  input  logic                       read_start,
+  input  logic [TAG_WIDTH-1:0]       read_bsn,
+  input  logic                       window_exists,
+  input  logic [TAG_WIDTH-1:0]       window_bsn,
 
   // tag table
   input  logic [7:0]                 entry_busy,
@@ -55,9 +56,15 @@ module bsna_lane_write #(
   logic [4:0]           word_count;
 
   logic                 start_word;
-  logic                 start_wraps;
   logic [TAG_WIDTH-1:3] start_tag_minus_one;
-  logic [TAG_WIDTH-1:3] start_operand;
+  logic                 held_wraps;
+  logic                 held_equal;
+  logic                 held_equal_wrapped;
+  logic                 held_in_window;
+  logic                 moved_wraps;
+  logic                 moved_equal;
+  logic                 moved_equal_wrapped;
+  logic                 moved_in_window;
   logic                 start_in_window;
   logic                 duplicate;
   logic                 accept;
@@ -100,11 +107,24 @@ module bsna_lane_write #(
 
   // Window membership, (bsn - base) mod 2^TAG_WIDTH < 8. A BSN below the
   // base's low bits must sit one above the base's high bits, which is tested
-  // on the BSN minus one so that no carry chain follows the new base.
-  assign start_wraps         = (start_entry < window_low);
+  // on the BSN minus one so that no carry chain follows the base.
   assign start_tag_minus_one = start_tag - 1'b1;
-  assign start_operand       = start_wraps ? start_tag_minus_one : start_tag;
-  assign start_in_window     = window_valid && (start_operand == window_high);
+
+  // registered base, no read start at this edge
+  assign held_wraps          = (start_entry < window_bsn[2:0]);
+  assign held_equal          = (start_tag == window_bsn[TAG_WIDTH-1:3]);
+  assign held_equal_wrapped  = (start_tag_minus_one == window_bsn[TAG_WIDTH-1:3]);
+  assign held_in_window      = window_exists && (held_wraps ? held_equal_wrapped : held_equal);
+
+  // read BSN as the new base, read start at this edge
+  assign moved_wraps         = (start_entry < read_bsn[2:0]);
+  assign moved_equal         = (start_tag == read_bsn[TAG_WIDTH-1:3]);
+  assign moved_equal_wrapped = (start_tag_minus_one == read_bsn[TAG_WIDTH-1:3]);
+  assign moved_in_window     = moved_wraps ? moved_equal_wrapped : moved_equal;
+
+  // Both judgements run in parallel and the read start selects last, so its
+  // fanout stays out of the compares.
+  assign start_in_window     = read_start ? moved_in_window : held_in_window;
 
   // duplicate of a filling or valid entry
   assign duplicate = entry_busy[start_entry] && (entry_tag[start_entry] == start_tag);

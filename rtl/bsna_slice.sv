@@ -45,24 +45,23 @@ module bsna_slice #(
   output logic [31:0]                       cnt_data
 );
 
-  localparam int LANES = bsna_pkg::SLICE_LANES;
+  localparam int LANES  = bsna_pkg::SLICE_LANES;
+  localparam int COPIES = LANES + 1;
 
   logic                           rst_q;
 
-  logic                           read_valid;
-  logic                           read_sop;
+  logic [COPIES-1:0]              read_valid;
+  logic [COPIES-1:0]              read_sop;
+  logic [LANES-1:0]               flush_command;
   logic [4:0]                     read_word;
   logic [TAG_WIDTH-1:0]           read_bsn;
-  logic                           read_start;
-  logic                           read_flush;
+  logic [COPIES-1:0]              read_start;
+  logic [LANES-1:0]               read_flush;
 
+  logic                           window_move;
   logic                           window_exists;
   logic [TAG_WIDTH-1:0]           window_bsn;
   logic                           window_clock;
-  logic                           window_valid;
-  logic [2:0]                     window_low;
-  logic [TAG_WIDTH-1:3]           window_high;
-  logic [7:0]                     window_wraps;
 
   logic                           request;
   logic [1:0]                     request_lane;
@@ -87,50 +86,62 @@ module bsna_slice #(
   // Read command register (E3)
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= rd_valid;
+  // The read flags are registered once for each lane and once for the
+  // window, so that no flop fans out to all four lanes, and the read start is
+  // decoded after the flops to keep logic off the port paths. The keep
+  // attribute stops synthesis from merging the copies.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_read_flags
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        read_valid[copy] <= 1'b0;
+      end else begin
+        read_valid[copy] <= rd_valid;
+      end
     end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      read_sop[copy] <= rd_sop;
+    end
+
+    assign read_start[copy] = read_valid[copy] && read_sop[copy];
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_flush
+    (* keep *)
+    always_ff @(posedge clk) begin
+      flush_command[lane] <= rd_flush;
+    end
+
+    assign read_flush[lane] = read_start[lane] && flush_command[lane];
   end
 
   always_ff @(posedge clk) begin
-    read_sop  <= rd_sop;
     read_word <= rd_word;
     read_bsn  <= rd_bsn;
   end
 
-  // The flush is registered already qualified by the read start, so it
-  // enters the tag state logic straight from this flop.
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      read_flush <= 1'b0;
-    end else begin
-      read_flush <= rd_valid && rd_sop && rd_flush;
-    end
-  end
-
-  assign read_start = read_valid && read_sop;
+  assign window_move = read_start[LANES];
 
   // ==========================================================================
   // Read window
   // ==========================================================================
 
-  // The window moves at E4 of every read start. Lanes judge their words
-  // against the window after that edge, so the new base bypasses the
-  // registers here.
+  // The window moves at E4 of every read start. The registered base is the
+  // window when no read start is at the edge, and the lanes take the read
+  // BSN itself as the new base when one is.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       window_exists <= 1'b0;
-    end else if (read_start) begin
+    end else if (window_move) begin
       window_exists <= 1'b1;
     end
   end
 
   bsna_clock_gate u_window_gate (
     .clk       (clk),
-    .enable    (read_start),
+    .enable    (window_move),
     .test_mode (test_mode),
     .gated_clk (window_clock)
   );
@@ -138,17 +149,6 @@ module bsna_slice #(
   always_ff @(posedge window_clock) begin
     window_bsn <= read_bsn;
   end
-
-  assign window_valid = window_exists || read_start;
-  assign window_low   = read_start ? read_bsn[2:0] : window_bsn[2:0];
-  assign window_high  = read_start ? read_bsn[TAG_WIDTH-1:3] : window_bsn[TAG_WIDTH-1:3];
-
-  // entries whose window BSN lies past the carry above the base
-  for (genvar entry = 0; entry < 7; entry++) begin : g_window_wraps
-    assign window_wraps[entry] = (3'(entry) < window_low);
-  end
-
-  assign window_wraps[7] = 1'b0;
 
   // ==========================================================================
   // Lanes
@@ -167,15 +167,13 @@ module bsna_slice #(
       .lane_eop         (lane_eop[lane]),
       .lane_data        (lane_data[64*lane +: 64]),
       .lane_bsn         (lane_bsn[TAG_WIDTH*lane +: TAG_WIDTH]),
-      .read_valid       (read_valid),
-      .read_start       (read_start),
-      .read_flush       (read_flush),
+      .read_valid       (read_valid[lane]),
+      .read_start       (read_start[lane]),
+      .read_flush       (read_flush[lane]),
       .read_word        (read_word),
       .read_bsn         (read_bsn),
-      .window_valid     (window_valid),
-      .window_low       (window_low),
-      .window_high      (window_high),
-      .window_wraps     (window_wraps),
+      .window_exists    (window_exists),
+      .window_bsn       (window_bsn),
       .aligned_data     (aln_data[64*lane +: 64]),
       .aligned_filler   (aln_filler[lane]),
       .counter_clear    (counter_clear[lane]),

@@ -21,11 +21,10 @@ module bsna_tag_table #(
   input  logic                       set_valid,
   input  logic [2:0]                 set_entry,
 
-  // window after the edge
+  // read start (E3)
   input  logic                       window_move,
   input  logic                       flush,
-  input  logic [TAG_WIDTH-1:3]       window_high,
-  input  logic [7:0]                 window_wraps,
+  input  logic [TAG_WIDTH-1:0]       read_bsn,
 
   // entry view
   output logic [7:0]                 entry_valid,
@@ -35,6 +34,14 @@ module bsna_tag_table #(
 );
 
   logic [7:0] entry_in_window;
+  logic [7:0] entry_wraps;
+
+  // entries whose window BSN lies past the carry above the read BSN
+  for (genvar index = 0; index < 7; index++) begin : g_wraps
+    assign entry_wraps[index] = (3'(index) < read_bsn[2:0]);
+  end
+
+  assign entry_wraps[7] = 1'b0;
 
   for (genvar index = 0; index < 8; index++) begin : g_entry
 
@@ -91,12 +98,14 @@ module bsna_tag_table #(
     assign entry_clear[index]     = clear_here;
     assign entry_tag[index]       = tag;
 
-    // Window membership. An entry below the base's low bits holds a BSN one
-    // above the base's high bits, so its tag minus one is compared. The
-    // decrement works on the stored tag and keeps carries off the new base.
+    // Window membership. The clear acts only at a read start, so the entry
+    // is tested against the read BSN directly. An entry below the base's low
+    // bits holds a BSN one above the base's high bits, so its tag minus one is
+    // compared. The decrement works on the stored tag and keeps carries off
+    // the new base.
     assign tag_minus_one          = tag - 1'b1;
-    assign operand                = window_wraps[index] ? tag_minus_one : tag;
-    assign entry_in_window[index] = (operand == window_high);
+    assign operand                = entry_wraps[index] ? tag_minus_one : tag;
+    assign entry_in_window[index] = (operand == read_bsn[TAG_WIDTH-1:3]);
 
   end
 
