@@ -79,7 +79,7 @@ Lane i occupies bits 64i+63 to 64i of every 1024-bit bus and bit i of every
      - 122
      - west
 
-The bits of each lane's ``rx_bsn`` above TAG_WIDTH (41) are not read, and
+The bits of each lane's ``rx_bsn`` above TAG_WIDTH (38) are not read, and
 lane words are read only where ``rx_valid`` is high.
 
 3. Clocks

@@ -51,7 +51,7 @@ Port                Dir  Width  Clock       Description
 ``scan_out``        out  60     --          scan chain outputs
 ==================  ===  =====  ==========  =========================================
 
-Bits of ``rx_bsn`` above TAG_WIDTH (41) are not read. ``ref_sop`` and
+Bits of ``rx_bsn`` above TAG_WIDTH (38) are not read. ``ref_sop`` and
 ``ref_bsn`` are read only with ``ref_valid``. Words of ``rx_data``
 and ``rx_bsn`` are read only where ``rx_valid`` is high, and ``rx_sop`` and
 ``rx_eop`` only with ``rx_valid``.

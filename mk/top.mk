@@ -15,7 +15,7 @@ TOP_STAMPS      := $(TOP_BUILD)/stamps
 TOP_FLOORPLAN   := $(TOP_BUILD)/floorplan
 TOP_SYNTH_V     := $(TOP_RESULTS)/1_2_yosys.v
 TOP_VIEWS       := $(TOP_BUILD)/views
-TOP_THREADS     ?= 4
+TOP_THREADS     ?= $(THREADS)
 TOP_ORFS         = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)
 
 .PHONY: top-floorplan-files top-abstracts top-synth top-floorplan top-place top-timing
@@ -56,7 +56,7 @@ VIEW_STAGE      ?= 3_place
 VIEW_ODB_bsna_slice = $(BUILD)/slice/results/asap7/bsna_slice/base/$(VIEW_STAGE).odb
 VIEW_ODB_bsna_xbar  = $(BUILD)/xbar/results/asap7/bsna_xbar/base/$(VIEW_STAGE).odb
 
-VIEW_WRITE = for corner in slow fast; do \
+VIEW_WRITE = for corner in slow fast typical; do \
                  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/write_views.tcl \
                      RUN_LOG_NAME_STEM=views_$(1)_$$corner VIEW_DESIGN=$(1) VIEW_CORNER=$$corner \
                      VIEW_ODB=$(2) VIEW_DIR=$(TOP_VIEWS) || exit 1; \

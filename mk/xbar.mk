@@ -14,7 +14,7 @@ XBAR_RESULTS    := $(XBAR_BUILD)/results/asap7/bsna_xbar/base
 XBAR_STAMPS     := $(XBAR_BUILD)/stamps
 XBAR_FLOORPLAN  := $(XBAR_BUILD)/floorplan
 XBAR_SYNTH_V    := $(XBAR_RESULTS)/1_2_yosys.v
-XBAR_THREADS    ?= 4
+XBAR_THREADS    ?= $(THREADS)
 XBAR_ORFS        = $(ORFS) NUM_CORES=$(XBAR_THREADS) DESIGN_CONFIG=$(XBAR_CONFIG) WORK_HOME=$(XBAR_BUILD)
 
 .PHONY: xbar-floorplan-files xbar-synth xbar-floorplan xbar-place xbar-congestion xbar-ci xbar-timing

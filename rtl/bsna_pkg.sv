@@ -21,7 +21,7 @@ package bsna_pkg;
 
   // Tag width of the slice; the slice takes it as its parameter default and
   // the top sizes its lane registers from it, so the two can never differ.
-  localparam int TAG_WIDTH     = 41;
+  localparam int TAG_WIDTH     = 38;
 
   // scan chains by level
   localparam int SLICE_CHAINS  = 10;

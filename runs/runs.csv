@@ -27,3 +27,5 @@ top_04,bsna_top,f22049b (top RTL as committed) + uncommitted top flow,3_place,10
 xbar_03,bsna_xbar,56d8b75 + uncommitted xbar flow,3_3_place_gp,,,,,,,,ci_checks and check_floorplan pass; check_floorplan seen to fail on a moved pin and a cut chain
 slice_08,bsna_slice,e7b951a,1_synth,,,,,,4692,17995,TAG_WIDTH 41 nearest 18000 on the RTL with the flush (40 gives 17775); 2856 flops
 slice_08,bsna_slice,e7b951a,3_place,-45.9,-774.9,-7.5,,,2847,20593,53.0% utilization; SLVT 9.4%; worst read_valid to abort_entry through the window bypass
+slice_09,bsna_slice,ebd0523 (TAG_WIDTH 41),3_place,0.0,0.0,-10.3,,,2933,21451,window judged against both bases in parallel; worst +30.4 ps; 53.9% utilization
+slice_09,bsna_slice,ebd0523 + TAG_WIDTH 38,1_synth,,,,,,4660,18016,TAG_WIDTH 38 nearest 18000 on this RTL (37: 17555; 41: 18973)

@@ -4,7 +4,7 @@
 # ============================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
-ORFS_THREADS  ?= 8
+ORFS_THREADS  ?= $(THREADS)
 
 # The platform assigns DONT_USE_CELLS itself, so only make's command line can
 # add to it. Yosys maps flops to DFFHQx4, which has no scan twin. Once the

@@ -28,6 +28,7 @@ export FAST_LIB_FILES  += $(foreach block,$(TOP_BLOCKS),$(TOP_VIEWS)/$(block)_fa
 # the kit and SRAM views alone, which the blocks' own views are timed with
 export VIEW_SLOW_LIBS  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export VIEW_FAST_LIBS  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export VIEW_TYPICAL_LIBS = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
 
 # ----------------------------------------------------------------------------
 # Synthesis
