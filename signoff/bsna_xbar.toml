@@ -25,6 +25,15 @@ name = "shift"
 sdc  = ["flow/xbar/bsna_xbar.sdc"]
 
 # ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The crossbar holds no SRAM, but its bench runs the whole top, whose slices do.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
 # Port budgets, version 1
 # ----------------------------------------------------------------------------
 
