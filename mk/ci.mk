@@ -42,12 +42,3 @@ signoff:
 
 ci: model-test signoff-fast slice-ci signoff-early
 
-# ----------------------------------------------------------------------------
-# Layout picture for the README
-# ----------------------------------------------------------------------------
-
-.PHONY: layout-image
-layout-image: $(TOP_RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/layout_image.tcl \
-	    RUN_LOG_NAME_STEM=layout_image IMAGE_ODB=$(TOP_RESULTS)/3_place.odb \
-	    IMAGE_FILE=$(ROOT)/doc/images/top_place.png OR_ARGS=-gui

@@ -103,3 +103,13 @@ top-timing: $(TOP_RESULTS)/$(STAGE).odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/xbar/report.tcl \
 	    RUN_LOG_NAME_STEM=report_$(STAGE)_$(MODE) REPORT_ODB=$(TOP_RESULTS)/$(STAGE).odb \
 	    REPORT_SDC=$(ROOT)/flow/top/bsna_top.sdc REPORT_MODE=$(MODE)
+
+# ----------------------------------------------------------------------------
+# Layout picture for the README
+# ----------------------------------------------------------------------------
+
+.PHONY: layout-image
+layout-image: $(TOP_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/layout_image.tcl \
+	    RUN_LOG_NAME_STEM=layout_image IMAGE_ODB=$(TOP_RESULTS)/3_place.odb \
+	    IMAGE_FILE=$(ROOT)/doc/images/top_place.png OR_ARGS=-gui

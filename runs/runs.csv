@@ -29,3 +29,6 @@ slice_08,bsna_slice,e7b951a,1_synth,,,,,,4692,17995,TAG_WIDTH 41 nearest 18000 o
 slice_08,bsna_slice,e7b951a,3_place,-45.9,-774.9,-7.5,,,2847,20593,53.0% utilization; SLVT 9.4%; worst read_valid to abort_entry through the window bypass
 slice_09,bsna_slice,ebd0523 (TAG_WIDTH 41),3_place,0.0,0.0,-10.3,,,2933,21451,window judged against both bases in parallel; worst +30.4 ps; 53.9% utilization
 slice_09,bsna_slice,ebd0523 + TAG_WIDTH 38,1_synth,,,,,,4660,18016,TAG_WIDTH 38 nearest 18000 on this RTL (37: 17555; 41: 18973)
+all_01,bsna_slice,9cbfc34,3_place,19.4,0.0,-9.5,,,2777,20356,TAG_WIDTH 38; worst +19.4 ps; 52.2% utilization; SLVT 7.6%
+all_01,bsna_xbar,9cbfc34,3_place,52.7,0.0,-0.6,,,2840,19376,specification budgets; worst +52.7 ps; 44.7% utilization; SLVT 21.3%
+all_01,bsna_top,9cbfc34,3_place,55.0,0.0,-0.6,,,2324,15480,worst +55.0 ps; 49.8% utilization with blocks; SLVT 3.3%; own cells 10237

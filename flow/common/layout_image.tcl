@@ -20,9 +20,13 @@ set dbu   [$block getDbUnitsPerMicron]
 set area  [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
                 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
-# instances and pins, no supply straps
-gui::set_display_controls "*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# blocks, their names and the cell density; rails would hide the cells
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Layers/M4" visible true
+gui::set_display_controls "Layers/M5" visible true
+gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_heatmap Placement ShowLegend 1
 save_image -area $area -width 1200 $::env(IMAGE_FILE)

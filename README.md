@@ -21,9 +21,28 @@ them), from the run named in the table below.*
 This release takes every level through placement on the designed
 floorplan. It is **not signed off**: clock tree, routing, extraction and the
 layout checks have not been run yet, and the open items stand in
-`signoff/pending`. The figures below come from commit FIGURES_COMMIT.
+`signoff/pending`. The figures below come from the RTL and flow of commit 9cbfc34, and the
+run named in each row (records in `runs/`). Later commits change only the
+testbench, the sign-off configuration and the documents.
 
-TABLE
+| Target | Specified | Measured | Run |
+|---|---|---|---|
+| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | worst setup slack at placement +19.4 ps slice, +52.7 ps crossbar, +55.0 ps top (ideal clocks) | runs/all_01_tag38.rst |
+| Hold, FF | met | -9.5 ps slice, -0.6 ps crossbar and top, before hold repair | runs/all_01_tag38.rst |
+| Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | `signoff --only bench`, bsna_top |
+| Latency, every lane and route | at most 12 cycles, fixed | 9 cycles on every lane and route (`FIGURE latency_cycles`) | `signoff --only bench`, bsna_top |
+| Slice size | about 18,000 cells | 18,016 at TAG_WIDTH 38 | runs/slice_09_window_select.rst |
+| Crossbar size | about 24,000 cells | 15,280 | runs/xbar_01_place.rst |
+| Top's own logic | about 9,000 cells | 10,237 | runs/all_01_tag38.rst |
+| Utilization | slice 54%, crossbar 50% (final) | 52.2% and 44.7% at placement | runs/all_01_tag38.rst |
+| SLVT share | at most 28% of cells per level | 7.6% slice, 21.3% crossbar, 3.3% top | runs/all_01_tag38.rst |
+| Scan chains | at most 350 flops | longest 276 slice, 293 crossbar, 327 top | runs/all_01_tag38.rst |
+| Crossbar congestion | no overflow | 0 overflow on M2 to M6 at global route | runs/xbar_02_congestion.rst |
+| Channels between partitions | at most 12 um | 12 um or less by the floorplan (blocks snapped to the site grid) | runs/top_04_place.rst |
+| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | top: 99.56% lines, 99.46% branches; 30 of 30 and 19 of 20 mutants | `signoff --only coverage,mutants`, bsna_top |
+| Clock insertion and skew | at most 590 ps and 100 ps | not measured: no clock tree yet | open |
+| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | not measured: not routed | open |
+| Flat sign-off in every mode and corner | SIGNOFF PASS | not run: the flow stops at placement | open |
 
 ## Using the repository
 
