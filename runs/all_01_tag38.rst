@@ -52,3 +52,8 @@ worst is the read command broadcast from the pacer to slice 3.
 The clock tree, timing and hold repair, routing and extraction were not
 run, so these are placement figures with ideal clocks, and those through a
 block rest on its placed views (estimates).
+
+After this run the top SDC's func budget on the scan ports went from 0 to
+100 ps, because sign-off's sdc check wants a budget above 0 on every port.
+The top was not placed again for it, so the top's figures above are from
+the budget of 0.

@@ -56,12 +56,12 @@ load_ff   = 4
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
+input_ns  = [0.0, 0.100]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name      = ["scan_in*", "ring_in_*"]

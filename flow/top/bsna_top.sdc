@@ -96,7 +96,7 @@ set ring_scan_out "scan_out\[$ring_chain\]"
 # column keeps the func values in absolute time, except on the scan ports,
 # and the flow uses the func column. The scan ports carry no data in func,
 # where scan_en is low, and their chains reach across the die from the west
-# edge, so their func budget of 0 only keeps those wires timed.
+# edge, so their func budget of 100 ps mainly keeps those wires timed.
 #
 #   direction  clock     ports                                           func         shift
 #                                                                        max   min    max   min
@@ -104,12 +104,12 @@ set budgets [subst {
     input   clk       {rx_valid rx_sop rx_eop rx_data rx_bsn}            470   0      470   0
     input   clk       {ref_valid ref_sop ref_bsn}                        330   0      330   0
     input   clk       {scan_en test_mode}                                500   0      500   0
-    input   clk       {$main_scan_in}                                      0   0     4000   0
-    input   ring_clk  {$ring_scan_in}                                      0   0     4000   0
+    input   clk       {$main_scan_in}                                    100   0     4000   0
+    input   ring_clk  {$ring_scan_in}                                    100   0     4000   0
     input   ring_clk  {ring_in_data ring_in_frame}                      4000   0     4000   0
     output  clk       {out_valid out_sop out_bsn out_data out_filler}    360   0      360   0
-    output  clk       {$main_scan_out}                                     0   0     4000   0
-    output  ring_clk  {$ring_scan_out}                                     0   0     4000   0
+    output  clk       {$main_scan_out}                                   100   0     4000   0
+    output  ring_clk  {$ring_scan_out}                                   100   0     4000   0
     output  ring_clk  {ring_out_data ring_out_frame}                    4000   0     4000   0
 }]
 
