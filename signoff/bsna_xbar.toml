@@ -86,3 +86,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement by the flow's own script"
+
+# ----------------------------------------------------------------------------
+# Crossbar bench at its own ports
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top       = "bsna_xbar_tb"
+files     = ["rtl/bsna_pkg.sv", "rtl/bsna_clock_gate.sv", "rtl/bsna_xbar.sv", "tb/bsna_xbar_tb.sv"]
+plusargs  = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
