@@ -28,6 +28,8 @@ module bsna_tb;
   localparam int KIND_GAPPED        = 12;
   localparam int KIND_TRAILING      = 13;
   localparam int KIND_HALF          = 14;
+  localparam int KIND_RETRY         = 15;
+  localparam int KIND_RESTART_ODD   = 16;
 
   // reference block shapes
   localparam int REF_NORMAL = 0;
@@ -158,8 +160,9 @@ module bsna_tb;
   ref_word_t   ref_plan  [longint];
   bit          main_reset_plan [longint];
   bit          main_hold;
-  bit          junk_idle;
   bit          junk_main;
+  logic [63:0] lane_recent [LANES];
+  logic [63:0] ref_recent;
   longint      lane_last_planned;
   longint      ref_last_planned;
 
@@ -172,7 +175,6 @@ module bsna_tb;
   longint      ring_last_index;
   logic [15:0] ring_result       [longint];
   logic        ring_result_frame [longint];
-  bit          ring_junk;
 
   // ring node model
   int          ring_low;
@@ -409,6 +411,20 @@ module bsna_tb;
     end
   endfunction
 
+  // Don't-care BSNs are mostly near a BSN in use, so that they often fall
+  // in the window. Uniform noise would almost never match a 38-bit tag.
+  function automatic logic [63:0] noise_bsn(logic [63:0] near);
+    logic [63:0] noise;
+    logic [63:0] moved;
+    noise = {$urandom, $urandom};
+    moved = near + 64'($urandom_range(0, 16)) - 64'd8;
+    case ($urandom_range(0, 3))
+      0:       return noise;
+      1:       return {noise[63:TAG_WIDTH], near[TAG_WIDTH-1:0]};
+      default: return {noise[63:TAG_WIDTH], moved[TAG_WIDTH-1:0]};
+    endcase
+  endfunction
+
   function automatic void drive_main();
     longint next;
     next = posedge_count + 1;
@@ -429,19 +445,14 @@ module bsna_tb;
         rx_eop[l]            = word.eop;
         rx_data[64*l +: 64]  = word.data;
         rx_bsn[64*l +: 64]   = word.bsn;
+        if (word.sop)
+          lane_recent[l] = word.bsn;
       end else begin
-        rx_valid[l] = junk_main ? ($urandom_range(0, 3) == 0) : 1'b0;
-        if (junk_idle || junk_main) begin
-          rx_sop[l]           = ($urandom_range(0, 3) == 0);
-          rx_eop[l]           = ($urandom_range(0, 3) == 0);
-          rx_data[64*l +: 64] = {$urandom, $urandom};
-          rx_bsn[64*l +: 64]  = {$urandom, $urandom};
-        end else begin
-          rx_sop[l]           = 1'b0;
-          rx_eop[l]           = 1'b0;
-          rx_data[64*l +: 64] = '0;
-          rx_bsn[64*l +: 64]  = '0;
-        end
+        rx_valid[l]         = junk_main ? ($urandom_range(0, 3) == 0) : 1'b0;
+        rx_sop[l]           = ($urandom_range(0, 3) == 0);
+        rx_eop[l]           = ($urandom_range(0, 3) == 0);
+        rx_data[64*l +: 64] = {$urandom, $urandom};
+        rx_bsn[64*l +: 64]  = noise_bsn(lane_recent[l]);
       end
     end
 
@@ -452,15 +463,12 @@ module bsna_tb;
       ref_valid = 1'b1;
       ref_sop   = word.sop;
       ref_bsn   = word.bsn;
+      if (word.sop)
+        ref_recent = word.bsn;
     end else begin
       ref_valid = junk_main ? ($urandom_range(0, 3) == 0) : 1'b0;
-      if (junk_idle || junk_main) begin
-        ref_sop = ($urandom_range(0, 7) == 0);
-        ref_bsn = {$urandom, $urandom};
-      end else begin
-        ref_sop = 1'b0;
-        ref_bsn = '0;
-      end
+      ref_sop   = ($urandom_range(0, 7) == 0);
+      ref_bsn   = noise_bsn(ref_recent);
     end
   endfunction
 
@@ -693,7 +701,7 @@ module bsna_tb;
     end else begin
       ring_last.rst_n = 1'b1;
       ring_last.frame = 1'b0;
-      ring_last.data  = ring_junk ? 16'($urandom) : 16'd0;
+      ring_last.data  = 16'($urandom);
       ring_last_index = -1;
     end
     ring_rst_n    = ring_last.rst_n;
@@ -739,6 +747,11 @@ module bsna_tb;
     word.data  = data;
     ring_queue.push_back(word);
     ring_pushed += 1;
+  endfunction
+
+  // idle word, its data a don't-care
+  function automatic void ring_push_idle();
+    ring_push(1'b1, 1'b0, 16'($urandom));
   endfunction
 
   task automatic ring_wait_seen(longint count);
@@ -800,10 +813,10 @@ module bsna_tb;
       if (junk)
         ring_push(1'b0, 1'($urandom_range(0, 1)), 16'($urandom));
       else
-        ring_push(1'b0, 1'b0, 16'd0);
+        ring_push(1'b0, 1'b0, 16'($urandom));
     end
-    ring_push(1'b1, 1'b0, 16'd0);
-    ring_push(1'b1, 1'b0, 16'd0);
+    ring_push_idle();
+    ring_push_idle();
   endfunction
 
   // Turn the last words pushed into ring reset words, to cut a frame.
@@ -892,7 +905,7 @@ module bsna_tb;
     if (ref_plan.exists(at))
       fail($sformatf("bench: two reference words at edge %0d", at));
     word.sop = sop;
-    word.bsn = sop ? bsn : {$urandom, $urandom};
+    word.bsn = sop ? bsn : noise_bsn(bsn);
     ref_plan[at] = word;
     if (at > ref_last_planned)
       ref_last_planned = at;
@@ -902,17 +915,17 @@ module bsna_tb;
     return {8'(lane), 8'(index), bsn[15:0], $urandom};
   endfunction
 
-  // words of a block at consecutive edges, with the end word at position eop_at
-  // BSN bits that are never read carry noise: all of them after the start
-  // word, and those above TAG_WIDTH on it.
+  // BSN bits that are never read carry don't-care values: all of them after
+  // the start word, and those above TAG_WIDTH on it.
   function automatic logic [63:0] lane_bsn(logic [63:0] bsn, bit start);
     logic [63:0] noise;
     noise = {$urandom, $urandom};
     if (!start)
-      return noise;
+      return noise_bsn(bsn);
     return {noise[63:TAG_WIDTH], bsn[TAG_WIDTH-1:0]};
   endfunction
 
+  // words of a block at consecutive edges, with the end word at position eop_at
   function automatic longint place_words(int lane, logic [63:0] bsn, longint at, int count,
                                          int eop_at, bit sop);
     for (int i = 0; i < count; i++)
@@ -970,6 +983,14 @@ module bsna_tb;
       end
       KIND_HALF:
         next = place_words(lane, bsn, at, 10, -1, 1'b1);
+      KIND_RETRY: begin
+        next = place_words(lane, bsn, at, 20, 19, 1'b1);
+        next = place_words(lane, bsn, next, 32, 31, 1'b1);
+      end
+      KIND_RESTART_ODD: begin
+        next = place_words(lane, bsn, at, 11, -1, 1'b1);
+        next = place_words(lane, bsn, next, 32, 31, 1'b1);
+      end
       default:
         next = place_words(lane, bsn, at, 32, 31, 1'b1);
     endcase
@@ -1001,32 +1022,35 @@ module bsna_tb;
     endcase
   endfunction
 
-  // Thirteen shapes, prime to the eight entries, so that every shape meets
-  // every entry of every lane within 104 blocks.
+  // Fifteen shapes, prime to the eight entries, so that every shape meets
+  // every entry of every lane within 120 blocks.
   function automatic int kind_for(int lane, logic [63:0] bsn);
     if (kind_cycle[lane]) begin
-      int shapes [13];
+      int shapes [15];
       shapes = '{KIND_NORMAL, KIND_SHORT, KIND_LONG, KIND_NOEOP, KIND_SOPEOP,
                  KIND_RESTART_SAME, KIND_RESTART_OTHER, KIND_GAPPED, KIND_TRAILING,
-                 KIND_DUP_SHORT, KIND_NONE, KIND_DUP_WHOLE, KIND_DUP_TRUNC};
-      return shapes[(int'(bsn % 64'd13) + 5 * lane) % 13];
+                 KIND_DUP_SHORT, KIND_NONE, KIND_DUP_WHOLE, KIND_DUP_TRUNC,
+                 KIND_RETRY, KIND_RESTART_ODD};
+      return shapes[(int'(bsn % 64'd15) + 5 * lane) % 15];
     end
     if (kind_random[lane]) begin
       int pick;
       pick = $urandom_range(0, 15);
       if (pick < 8)
         return KIND_NORMAL;
-      pick = $urandom_range(0, 9);
+      pick = $urandom_range(0, 11);
       case (pick)
-        0: return KIND_SHORT;
-        1: return KIND_LONG;
-        2: return KIND_NOEOP;
-        3: return KIND_SOPEOP;
-        4: return KIND_DUP_WHOLE;
-        5: return KIND_DUP_TRUNC;
-        6: return KIND_RESTART_SAME;
-        7: return KIND_GAPPED;
-        8: return KIND_TRAILING;
+        0:       return KIND_SHORT;
+        1:       return KIND_LONG;
+        2:       return KIND_NOEOP;
+        3:       return KIND_SOPEOP;
+        4:       return KIND_DUP_WHOLE;
+        5:       return KIND_DUP_TRUNC;
+        6:       return KIND_RESTART_SAME;
+        7:       return KIND_GAPPED;
+        8:       return KIND_TRAILING;
+        9:       return KIND_RETRY;
+        10:      return KIND_RESTART_ODD;
         default: return KIND_NONE;
       endcase
     end
@@ -1394,8 +1418,10 @@ module bsna_tb;
     posedge_count      = 0;
     ring_posedge_count = 0;
     main_hold          = 1'b0;
-    junk_idle          = 1'b1;
     junk_main          = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      lane_recent[l] = '0;
+    ref_recent         = '0;
     lane_last_planned  = 0;
     ref_last_planned   = 0;
     ring_pushed        = 0;
@@ -1403,7 +1429,6 @@ module bsna_tb;
     ring_seen          = 0;
     ring_last          = '{rst_n: 1'b0, frame: 1'b0, data: 16'd0};
     ring_last_index    = -1;
-    ring_junk          = 1'b0;
     ring_low           = 0;
     ring_high          = 0;
     parse_pos          = 0;

@@ -444,6 +444,76 @@
     counter_read(10, int'(CNT_DROPPED), 1'b0, value);
     counter_read(11, int'(CNT_LOST), 1'b0, value);
     group_end();
+
+    // Lanes 1 and 13 lead by almost three blocks and stop with valid
+    // entries up to the BSN after the last reference block. A jump of
+    // exactly 2^TAG_WIDTH brings every such entry back into the window by
+    // its tag, so only the flush keeps their stale data out.
+    main_reset(16);
+    group_begin("R2 jump of 2^TAG_WIDTH");
+    map = random_map(1'b0);
+    configure(4, 1'b1, map);
+    next_q = random_bsn();
+    lanes_default(next_q - 64'd4);
+    for (int l = 0; l < LANES; l++)
+      lag[l] = int'($urandom_range(1, 30));
+    lag[1]  = -90;
+    lag[6]  = 1;
+    lag[13] = -90;
+    burst(8, 32);
+    q0 = next_q;
+    lane_on[1]  = 1'b0;
+    lane_on[6]  = 1'b0;
+    lane_on[13] = 1'b0;
+    jumped = q0 + (64'd1 << TAG_WIDTH);
+    $display("BENCH reference BSN jumps from %h to %h", q0, jumped);
+    next_q = jumped;
+    for (int l = 0; l < LANES; l++)
+      lane_next[l] = jumped;
+    burst(10, 32);
+    expect_blocks(jumped - 64'd4, 4, 16'hFFFF, 16'h0000, map,
+                  "tags of the last blocks before the jump");
+    expect_blocks(jumped, 6, 16'h2042, 16'hDFBD, map, "stopped lanes after the jump");
+    counter_read(1, int'(CNT_LOST), 1'b0, value);
+    counter_read(13, int'(CNT_FILLER), 1'b0, value);
+    counter_read(6, int'(CNT_LOST), 1'b0, value);
+    counter_read(0, int'(CNT_LOST), 1'b0, value);
+    group_end();
+
+    // Lanes 2 and 10 start a block 12 edges before the first reference
+    // start word after a jump of 2^TAG_WIDTH + 3, so the flush meets the
+    // block open. Its BSN is in the window before the jump and, by its tag,
+    // after it. The block is aborted and read as filler.
+    group_begin("flush with a block open");
+    for (int l = 0; l < LANES; l++) begin
+      lag[l]       = int'($urandom_range(1, 30));
+      lane_on[l]   = 1'b1;
+      lane_next[l] = next_q - 64'd4;
+    end
+    burst(4, 32);
+    half_bsn = next_q + 64'd2;
+    counter_read(2, int'(CNT_DROPPED), 1'b1, value);
+    counter_read(10, int'(CNT_DROPPED), 1'b1, value);
+    lane_on[2]  = 1'b0;
+    lane_on[10] = 1'b0;
+    jumped = next_q + (64'd1 << TAG_WIDTH) + 64'd3;
+    $display("BENCH reference BSN jumps from %h to %h", next_q, jumped);
+    next_q = jumped;
+    for (int l = 0; l < LANES; l++)
+      lane_next[l] = jumped;
+    begin
+      longint done;
+      burst_place(8, 32, done);
+      void'(place_words(2, half_bsn, burst_t0 - 12, 32, 31, 1'b1));
+      void'(place_words(10, half_bsn, burst_t0 - 12, 32, 31, 1'b1));
+      wait_edge(done);
+    end
+    expect_counter(2, int'(CNT_DROPPED), 1, "block open at the flush");
+    expect_counter(10, int'(CNT_DROPPED), 1, "block open at the flush");
+    expect_blocks(jumped - 64'd1, 1, 16'hFFFF, 16'h0000, map, "block open at the flush, by its tag");
+    expect_blocks(jumped, 4, 16'h0404, 16'hFBFB, map, "after the flush");
+    counter_read(2, int'(CNT_LOST), 1'b0, value);
+    group_end();
   endtask
 
   // ==========================================================================
@@ -505,7 +575,7 @@
       kind_cycle[l]  = 1'b1;
       kind_random[l] = 1'b0;
     end
-    burst(104, 64);
+    burst(120, 64);
     group_end();
 
     // Each counter is read again right after its clear, before any other
@@ -662,7 +732,6 @@
     group_end();
 
     group_begin("ring frames");
-    ring_junk = 1'b1;
     for (int i = 0; i < 7; i++) begin
       logic [15:0] head;
       head = {1'($urandom_range(0, 1)), 1'($urandom_range(0, 1)), nodes[i], 8'($urandom)};
@@ -691,7 +760,7 @@
     ring_push(1'b1, 1'b1, header(1'b1, RING_NODE, REG_CONTROL));
     ring_push(1'b1, 1'b1, 16'h0000);
     ring_push(1'b1, 1'b0, 16'h0005);
-    ring_push(1'b1, 1'b0, 16'h0000);
+    ring_push_idle();
     ring_wait_seen(first + 4);
     expect_register(REG_CONTROL, 32'h0000_0103, "CONTROL after a cut write");
 
@@ -699,12 +768,11 @@
     value = {$urandom};
     first = ring_frame_push(header(1'b1, RING_NODE, REG_MAP_HI), value);
     ring_push(1'b1, 1'b1, header(1'b0, RING_NODE, REG_CONTROL));
-    ring_push(1'b1, 1'b0, 16'h0000);
+    ring_push_idle();
     ring_wait_seen(first + 5);
     directed(ring_result[first+3] == (HEADER_ACK | header(1'b0, RING_NODE, REG_CONTROL)),
              "header of a cut read");
     expect_register(REG_MAP_HI, value, "MAP_HI after a cut read");
-    ring_junk = 1'b0;
     group_end();
 
     // every counter, with and without clear
@@ -877,7 +945,7 @@
         ring_reset_push(8 + offset, 1'b0);
       end else begin
         for (int i = 0; i < offset; i++)
-          ring_push(1'b1, 1'b0, 16'd0);
+          ring_push_idle();
         ring_reset_push(8, 1'b0);
       end
       ring_wait_seen(ring_pushed);
@@ -904,7 +972,7 @@
         ring_reset_push(8 + offset, 1'b0);
       end else begin
         for (int i = 0; i < offset; i++)
-          ring_push(1'b1, 1'b0, 16'd0);
+          ring_push_idle();
         ring_reset_push(8, 1'b0);
       end
       ring_wait_seen(ring_pushed);
@@ -1022,7 +1090,6 @@
     group_end();
 
     group_begin("ring reset minimum");
-    ring_junk = 1'b1;
     for (int i = 0; i < 4; i++) begin
       logic [15:0] head_seen;
       logic [31:0] value_seen;
@@ -1031,7 +1098,6 @@
       ring_read(8'($urandom_range(0, 7)), value);
     end
     ring_reset(8, 1'b1);
-    ring_junk = 1'b0;
     expect_register(REG_STATUS, 32'h8, "STATUS after the ring reset");
     expect_register(REG_MAP_HI, MAP_RESET[63:32], "MAP_HI after the ring reset");
     expect_register(REG_CONTROL, 32'h4, "CONTROL after the ring reset");
@@ -1042,12 +1108,10 @@
 
     group_begin("both resets minimum");
     junk_main = 1'b1;
-    ring_junk = 1'b1;
     wait_ring(3);
     void'(main_reset_place(posedge_count + 3, 16));
     ring_reset(8, 1'b1);
     junk_main = 1'b0;
-    ring_junk = 1'b0;
     wait_cycles(10);
     expect_register(REG_STATUS, 32'h8, "STATUS after both resets");
     expect_register(REG_CONTROL, 32'h4, "CONTROL after both resets");
