@@ -55,11 +55,12 @@ run of the top-level testbench.
        start that moves the read BSN by 8 or more carries a flush that
        empties every entry, and an open block whose entry is emptied is
        aborted (interface specification, section 2.1).
-     - ``+test=stale``, in which lanes stop, the window passes them and the
-       reference BSN then jumps by 2^TAG_WIDTH - 8 and by 2^TAG_WIDTH + 3,
-       expecting filler. The reference model's scenario of a jump by
-       exactly 2^TAG_WIDTH (``make model-test``). ``make model`` (slot
-       model at a small tag width).
+     - ``+test=stale``, in which lanes stop and the reference BSN then
+       jumps by exactly 2^TAG_WIDTH, and in other groups by 2^TAG_WIDTH - 8
+       after the window has passed and by 2^TAG_WIDTH + 3 with a block
+       open, expecting filler. The reference model's scenario of the same
+       jump (``make model-test``). ``make model`` (slot model at a small
+       tag width).
    * - R3
      - The counter select and clear were part of the applied configuration,
        so a counter read forced an apply of a half-written lane map.
