@@ -61,4 +61,12 @@ Scan                     10 chains of 281 or 282 flops, one clock each
 Layers                   MAX_ROUTING_LAYER M5, grid and pins on M5
 =======================  ====================================================
 
-The supply check was not run on a bad input.
+The supply check was later run on a bad input too: tests/cases/
+slice_cut_supply.tcl disconnects one cell's VDD pin in a copy of the placed
+slice (TAG_WIDTH 38), and ci_checks.tcl then stops with the lines below.
+
+.. code-block:: text
+
+   case: _18272_/VDD disconnected
+   CI FAIL: supply pin _18272_/VDD is not on a POWER net
+   CI CHECKS FAILED: 1 failures
