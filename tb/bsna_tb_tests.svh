@@ -520,6 +520,30 @@
   // Late, lost, early and malformed blocks
   // ==========================================================================
 
+  // One block on every lane after each reference start word of the last
+  // burst. The loop bound comes from the burst at run time, so the simulator
+  // does not unroll it into a very long build.
+  function automatic void place_far_blocks();
+    for (int i = 0; i < LANES * int'(next_q - burst_q0); i++) begin
+      int          k;
+      int          l;
+      logic [63:0] read_bsn;
+      logic [63:0] spread;
+      logic [63:0] far;
+      k        = i / LANES;
+      l        = i % LANES;
+      read_bsn = burst_q0 + 64'(k) - 64'(cur_depth);
+      spread   = 64'(8 * l);
+      case (k % 4)
+        0:       far = read_bsn + 64'd40 + spread;
+        1:       far = read_bsn - 64'd30 - spread;
+        2:       far = read_bsn + 64'd39 + spread;
+        default: far = read_bsn - 64'd25 - spread;
+      endcase
+      void'(place_words(l, far, burst_t0 + 64 * k + 2 + l % 4, 32, 31, 1'b1));
+    end
+  endfunction
+
   task automatic test_blocks();
     logic [31:0] value;
     logic [63:0] map;
@@ -585,6 +609,28 @@
       for (int id = 0; id < 3; id++) begin
         counter_read(l, id, 1'b1, value);
         expect_counter(l, id, 0, "right after its clear");
+      end
+    end
+    group_end();
+
+    // Whole blocks far outside the window start 2 to 5 edges after each
+    // reference start word, so they are judged on the held window, and end
+    // well before the next read start. The read BSNs end in 4 to 7, so the
+    // entries of blocks 0 and 1 lie at or above the base's low bits and
+    // those of blocks 2 and 3 below them.
+    group_begin("blocks far outside the window");
+    begin
+      longint done;
+      for (int l = 0; l < LANES; l++)
+        lane_on[l] = 1'b0;
+      next_q = {next_q[63:3] + 61'd2, 3'd4} + 64'(cur_depth);
+      burst_place(4, 64, done);
+      place_far_blocks();
+      wait_edge(done);
+      for (int l = 0; l < LANES; l++) begin
+        counter_read(l, int'(CNT_DROPPED), 1'b1, value);
+        directed(value == 4, $sformatf("lane %0d dropped %0d of 4 blocks far outside the window",
+                                       l, value));
       end
     end
     group_end();
