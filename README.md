@@ -39,7 +39,7 @@ testbench, the sign-off configuration and the documents.
 | Scan chains | at most 350 flops | longest 276 slice, 293 crossbar, 327 top | runs/all_01_tag38.rst |
 | Crossbar congestion | no overflow | 0 overflow on M2 to M6 at global route | runs/xbar_02_congestion.rst |
 | Channels between partitions | at most 12 um | 12 um or less by the floorplan (blocks snapped to the site grid) | runs/top_04_place.rst |
-| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | top: 99.56% lines, 99.45% branches; mutants (all, control) 29/30 and 20/20 slice, 30/30 and 20/20 crossbar (with its own bench), 30/30 and 18/20 top | `signoff --only coverage` and the CI run of commit bc2b95d |
+| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | top: 99.56% lines, 99.45% branches; mutants (all, control) 29/30 and 20/20 slice, 30/30 and 20/20 crossbar (with its own bench), 30/30 and 19/20 top | `signoff --only coverage` and the CI run of commit 75cf831 |
 | Clock insertion and skew | at most 590 ps and 100 ps | not measured: no clock tree yet | open |
 | Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | not measured: not routed | open |
 | Flat sign-off in every mode and corner | SIGNOFF PASS | not run: the flow stops at placement | open |
@@ -61,7 +61,7 @@ needs the Debian package `rumur`.
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
-commit bc2b95d, with an empty HOME, `.ci/run` passed in 16 minutes on 8
+commit 75cf831, with an empty HOME, `.ci/run` passed in 17 minutes on 8
 threads.
 
 ## Documents
