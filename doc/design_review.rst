@@ -166,3 +166,65 @@ run of the top-level testbench.
        2.3) and the last on-time end word at each depth (section 2.4).
      - ``+test=ontime``, with the end word at that edge and one edge later,
        at every depth.
+
+2. Second review of the plan
+============================
+
+A second reading of the plan against the statement of work worked four
+more cases through it. They are listed below in the same form, numbered on
+from the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - Block 100 is filling when the link breaks off and sends a complete
+       copy of it in good time. The start word of the copy aborts the open
+       block, and was also judged a duplicate of the entry still held as
+       filling, so both copies were lost and the lane gave 32 filler words.
+     - serious
+     - A start word aborts the lane's open block before the duplicate
+       check. Only a valid entry, or a filling entry that the start word
+       does not abort, makes it a duplicate, so the copy is accepted
+       (interface specification, sections 2.5 and 3).
+     - ``+test=restart``. ``make model-test`` and ``make model`` (pipeline
+       model).
+   * - R16
+     - A second apply written before the first handshake returns, or a map
+       write while an apply waits through a main reset, could leave the
+       main domain with a value that the ring never applied, or with a
+       mixture of old and new map bits.
+     - minor
+     - Already in the interface specification (sections 2.5, 4.2 and
+       4.3): APPLY captures every field into a holding register that stays
+       fixed until the handshake ends, an APPLY while busy is ignored and
+       STATUS bit 0 shows it, and the main domain copies only the holding
+       register.
+     - ``+test=apply_overlap``.
+   * - R17
+     - Registers in two partitions share almost none of their 520 ps of
+       insertion, so the 5% derate adds about 52 ps to the 40, 30 and 30 ps
+       skew shares of R12, which reach 122 ps against the 100 ps limit.
+     - serious
+     - 52 ps of the limit is reserved for the derate, and the nominal shares
+       are 20 ps inside a partition, 14 ps between the partitions' clock
+       pins and 14 ps between the top's own registers (specification,
+       section 4.2).
+     - The project's flat insertion and skew script on the routed design.
+   * - R18
+     - A main reset that starts after the counter acknowledge has reached
+       the ring's synchronizer, but before the ring captures the value,
+       could clear the answer register, and the ring would mark zero or a
+       mixture of bits as ready.
+     - serious
+     - Already in the design: the answer register has no main reset and
+       loads only when a request is served, and the main side of the
+       handshake leaves its answer state only on a ring reset or when the
+       request falls (interface specification, section 5.1).
+     - ``+test=counter_reset``.

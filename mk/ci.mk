@@ -5,7 +5,7 @@
 
 SIGNOFF      ?= signoff
 LEVELS       := bsna_slice bsna_xbar bsna_top
-FAST_CHECKS  ?= lock,design,bench,mutants
+FAST_CHECKS  ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff-fast signoff-early signoff
 
