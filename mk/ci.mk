@@ -40,5 +40,5 @@ signoff:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \
 	done
 
-ci: model-test signoff-fast slice-ci signoff-early
+ci: model-test four-state signoff-fast slice-ci signoff-early
 

@@ -32,3 +32,4 @@ slice_09,bsna_slice,ebd0523 + TAG_WIDTH 38,1_synth,,,,,,4660,18016,TAG_WIDTH 38 
 all_01,bsna_slice,9cbfc34,3_place,19.4,0.0,-9.5,,,2777,20356,TAG_WIDTH 38; worst +19.4 ps; 52.2% utilization; SLVT 7.6%
 all_01,bsna_xbar,9cbfc34,3_place,52.7,0.0,-0.6,,,2840,19376,specification budgets; worst +52.7 ps; 44.7% utilization; SLVT 21.3%
 all_01,bsna_top,9cbfc34,3_place,55.0,0.0,-0.6,,,2324,15480,worst +55.0 ps; 49.8% utilization with blocks; SLVT 3.3%; own cells 10237
+scan_01,all,5a53ece (placed databases),3_place,,,,,,,,scan shift: 60 chains 234 to 327 flops; 17194 flops each in one chain; cut SI seen to fail; four-state reset check passes; cut reset seen to fail

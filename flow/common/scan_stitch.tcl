@@ -198,7 +198,7 @@ proc scan_buffer {block master name input locations} {
     set x [expr {$x / [llength $locations]}]
     set y [expr {$y / [llength $locations]}]
     set buffer [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
