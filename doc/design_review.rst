@@ -193,8 +193,8 @@ from the first review.
        check. Only a valid entry, or a filling entry that the start word
        does not abort, makes it a duplicate, so the copy is accepted
        (interface specification, sections 2.5 and 3).
-     - ``+test=restart``. ``make model-test`` and ``make model`` (pipeline
-       model).
+     - ``+test=duplicate``, restarts after 1, 10 and 31 words at depths 1
+       and 6. ``make model-test`` and ``make model`` (pipeline model).
    * - R16
      - A second apply written before the first handshake returns, or a map
        write while an apply waits through a main reset, could leave the

@@ -108,7 +108,9 @@ A start word is accepted when all of the following hold, judged as stated in
 section 2.4:
 
 * the window exists and holds the BSN,
-* the BSN's entry does not hold the same tag as filling or valid (a duplicate),
+* the BSN's entry does not hold the same tag as valid, or as filling for a
+  block other than the lane's open block, which this start word aborts (a
+  duplicate otherwise),
 * the start word does not also carry ``rx_eop``.
 
 An accepted start word writes the tag with the state filling, and the block's
@@ -251,11 +253,16 @@ valid on one tag entry                  then the abort of the lane's open block 
                                         before it.
 Flush and a start word                  the start word is judged against the entry states before the
                                         flush, and if accepted its entry is filling after the edge.
-Start word inside an open block         the open block is aborted. The start word is judged against the
-                                        state before the edge, in which the aborted block's entry still
-                                        counts as filling, so a restart of the same BSN is a duplicate.
-Duplicate against a filling entry       a lane has one open block, so this is a restart inside it: the open
-                                        block is aborted and the start word rejected, and dropped adds 2.
+Start word inside an open block         the open block is aborted first, and the start word is then
+                                        judged with that block's entry counted as empty. A restart of
+                                        the open block's own BSN is accepted if it lies in the window
+                                        and does not carry ``rx_eop``. The entry stays filling with the
+                                        same tag, the word count starts again at the new start word,
+                                        and dropped adds 1.
+Duplicate against a filling entry       never occurs. A lane's only filling entry is that of its open
+                                        block, which every start word aborts. A copy that follows a
+                                        completed block finds its entry valid and is dropped as a
+                                        duplicate.
 Counter increment and clear             the read returns the count before the edge, and the counter
                                         restarts at the increment of that same cycle, so no event is lost.
 Apply and counter request in flight     independent handshakes. Either may finish first, neither waits.
@@ -285,7 +292,8 @@ Id     Name        Counts
 1      filler      filler words given on read words
 2      dropped     blocks dropped: rejected start words (outside the window, duplicate,
                    start with end) and aborted blocks. A start word inside an open
-                   block that is itself rejected adds 2.
+                   block adds 1 for the aborted block, and 1 more if it is itself
+                   rejected.
 3      --          reads 0
 =====  ==========  ===================================================================
 

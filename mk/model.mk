@@ -80,4 +80,5 @@ model:
 	$(call model_run,slot_depth_open_block,slot,$(call model_off,CLEAR_ABORTS) $(call model_off,READ_JUMPS),set on an entry that the block does not own)
 	$(call model_run,pipeline_stalled_block,pipeline,$(call model_off,CLEAR_ABORTS) $(call model_off,READ_JUMPS),incomplete block given as data)
 	$(call model_run,pipeline_filler_read,pipeline,$(call model_off,READ_ON_HIT),SRAM read and write of one address at one edge)
+	$(call model_run,pipeline_restart_copy,pipeline,$(call model_off,ABORT_FIRST),on-time block given as filler)
 	@cat $(MODEL_OUT)/summary.txt

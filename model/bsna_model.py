@@ -464,7 +464,8 @@ class BsnaModel:
         # An open block whose entry is emptied here is aborted at this edge,
         # so the word judged with it is not written and later words up to
         # the next start word are ignored.
-        block = self.open_block[lane]
+        opened = self.open_block[lane]
+        block = opened
         if block is not None and block[0] in cleared:
             increments[lane][DROPPED] += 1
             self.open_block[lane] = None
@@ -478,8 +479,13 @@ class BsnaModel:
                     abort_entry = block[0]
                     increments[lane][DROPPED] += 1
                     self.open_block[lane] = None
+
+                # The start word aborts the open block before its duplicate
+                # check, so a restart of the open block's own BSN is taken.
+                # This holds also when a clear empties that entry here.
                 entry = tag & (ENTRIES - 1)
-                duplicate = state[entry] != EMPTY and tags[entry] == tag
+                restart = opened is not None and opened[0] == entry
+                duplicate = state[entry] != EMPTY and tags[entry] == tag and not restart
                 if self.in_window(window, tag) and not duplicate and not eop:
                     start = (entry, tag)
                     self.open_block[lane] = [entry, tag, 1]

@@ -66,6 +66,7 @@ module bsna_lane_write #(
   logic                 moved_equal_wrapped;
   logic                 moved_in_window;
   logic                 start_in_window;
+  logic                 restart;
   logic                 duplicate;
   logic                 accept;
   logic                 reject;
@@ -126,8 +127,10 @@ module bsna_lane_write #(
   // fanout stays out of the compares.
   assign start_in_window     = read_start ? moved_in_window : held_in_window;
 
-  // duplicate of a filling or valid entry
-  assign duplicate = entry_busy[start_entry] && (entry_tag[start_entry] == start_tag);
+  // The start word aborts the open block before this check, so the open
+  // block's own entry never makes it a duplicate and a restart is taken.
+  assign restart   = open && (open_entry == start_entry);
+  assign duplicate = entry_busy[start_entry] && (entry_tag[start_entry] == start_tag) && !restart;
 
   assign accept = start_word && !word_end && start_in_window && !duplicate;
   assign reject = start_word && !accept;

@@ -68,9 +68,9 @@ class AlignerCase(unittest.TestCase):
         self.assertGreater(len(blocks), index, f"block {bsn:#x} read {len(blocks)} times")
         return bench.recorder.lane_kind(blocks[index], lane, salt)
 
-    def assertData(self, bench, bsn, lane, source=None, index=0):
+    def assertData(self, bench, bsn, lane, source=None, index=0, salt=0):
         source = lane if source is None else source
-        self.assertEqual(self.kind(bench, bsn, lane, index), ("data", source),
+        self.assertEqual(self.kind(bench, bsn, lane, index, salt), ("data", source),
                          f"block {bsn:#x} output lane {lane}")
 
     def assertFiller(self, bench, bsn, lane, index=0):
@@ -291,9 +291,10 @@ class SlotRules(AlignerCase):
         reference_run(bench, first, 14)
         block = first + 3
         t_block = bench.stimulus.ref_start(block)
+        deadline = bench.stimulus.ref_start(block + 4)
         stimulus = bench.stimulus
 
-        # same BSN again: a duplicate of the filling entry, both dropped
+        # link breaks off after 10 words and sends the whole block again
         stimulus.block(0, block, t_block + 2, length=10, eop_index=-1)
         stimulus.block(0, block, t_block + 12, salt=1)
 
@@ -305,15 +306,78 @@ class SlotRules(AlignerCase):
         stimulus.block(2, block, t_block + 2, length=10, eop_index=-1)
         stimulus.block(2, block + 20, t_block + 12)
 
+        # restart that carries its end adds two
+        stimulus.block(3, block, t_block + 2, length=10, eop_index=-1)
+        stimulus.block(3, block, t_block + 12, length=1, salt=1)
+
+        # truncated copy is aborted in turn
+        stimulus.block(4, block, t_block + 2, length=10, eop_index=-1)
+        stimulus.block(4, block, t_block + 12, length=10, salt=1)
+
+        # copy ending at the last on-time edge, and one edge later
+        stimulus.block(5, block, deadline - 41, length=10, eop_index=-1)
+        stimulus.block(5, block, deadline - 31, salt=1)
+        stimulus.block(6, block, deadline - 40, length=10, eop_index=-1)
+        stimulus.block(6, block, deadline - 30, salt=1)
+
+        # a third copy after the completed one is a duplicate (R1)
+        stimulus.block(7, block, t_block + 2, length=10, eop_index=-1)
+        end = stimulus.block(7, block, t_block + 12, salt=1)
+        stimulus.block(7, block, end + 1, salt=2)
+
         bench.run_to(bench.stimulus.ref_start(first + 13) + 60)
         self.assertClean(bench)
-        self.assertFiller(bench, block, 0)
+        self.assertData(bench, block, 0, salt=1)
         self.assertFiller(bench, block, 1)
         self.assertData(bench, block + 1, 1)
-        self.assertFiller(bench, block, 2)
-        self.assertCounters(bench, 0, dropped=2)
-        self.assertCounters(bench, 1, dropped=1)
-        self.assertCounters(bench, 2, dropped=2)
+        for lane in (2, 3, 4, 6):
+            self.assertFiller(bench, block, lane)
+        self.assertData(bench, block, 5, salt=1)
+        self.assertData(bench, block, 7, salt=1)
+        expected = {0: 1, 1: 1, 2: 2, 3: 2, 4: 2, 5: 1, 6: 1, 7: 2}
+        for lane, dropped in expected.items():
+            self.assertCounters(bench, lane, dropped=dropped)
+
+        # every read misses on lane 6, all but one on lane 0
+        reads = len(bench.recorder.blocks)
+        self.assertCounters(bench, 0, lost=reads - 1, filler=(reads - 1) * 32)
+        self.assertCounters(bench, 6, lost=reads, filler=reads * 32)
+
+    def test_restart_at_depths_1_and_6(self):
+        for depth in (1, 6):
+            with self.subTest(depth=depth):
+                self.restart_case(depth)
+
+    def restart_case(self, depth):
+        bench = started()
+        bench.configure(depth=depth)
+        first = 500
+        count = depth + 8
+        reference_run(bench, first, count)
+        block = first + 2
+        deadline = bench.stimulus.ref_start(block + depth)
+        stimulus = bench.stimulus
+
+        # copies right after the 10th word, the last on time and one late
+        stimulus.block(0, block, deadline - 41, length=10, eop_index=-1)
+        stimulus.block(0, block, deadline - 31, salt=1)
+        stimulus.block(1, block, deadline - 40, length=10, eop_index=-1)
+        stimulus.block(1, block, deadline - 30, salt=1)
+
+        # the same copies after a complete original stay duplicates (R1)
+        end = stimulus.block(2, block, deadline - 64)
+        stimulus.block(2, block, end + 1, salt=1)
+        end = stimulus.block(3, block, deadline - 64)
+        stimulus.block(3, block, end + 1, length=10, salt=1)
+
+        bench.run_to(bench.stimulus.ref_start(first + count - 1) + 60)
+        self.assertClean(bench)
+        self.assertData(bench, block, 0, salt=1)
+        self.assertFiller(bench, block, 1)
+        self.assertData(bench, block, 2)
+        self.assertData(bench, block, 3)
+        for lane in range(4):
+            self.assertCounters(bench, lane, dropped=1)
 
     def test_r2_stopped_lane_and_tag_wrap(self):
         for tag_width in (None, 20):
@@ -515,9 +579,9 @@ class Flush(AlignerCase):
         self.assertData(bench, read + 3, 3)
         self.assertCounters(bench, 3, dropped=1)
 
-        # a restart of the open block's tag is a duplicate, so it adds two
-        self.assertFiller(bench, read + 2, 4)
-        self.assertCounters(bench, 4, dropped=2)
+        # a restart of the open block's tag is taken, and the abort adds one
+        self.assertData(bench, read + 2, 4)
+        self.assertCounters(bench, 4, dropped=1)
         self.assertEqual(self.flushed(bench), [1996, read])
 
     def test_window_clear_aborts_stalled_block(self):

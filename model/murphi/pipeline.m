@@ -50,6 +50,11 @@ const
   -- reads the slot that a late block is writing.
   READ_ON_HIT  : true;
 
+  -- A start word aborts the open block before its duplicate check. Without
+  -- it the open block's filling entry makes a restart of the same BSN a
+  -- duplicate, and a whole copy sent on time is dropped.
+  ABORT_FIRST  : true;
+
   -- lane choices: idle, word, end, a start that carries its end, then
   -- starts by offset. A start with its end is dropped whatever its BSN, so
   -- it carries none.
@@ -155,6 +160,11 @@ var
   ref_word   : count_t;
   ref_expect : expect_t;
 
+  -- lane block as sent, while the interface rules say it must be stored
+  link_keep  : boolean;
+  link_bsn   : bsn_t;
+  link_count : count_t;
+
 -- ============================================================================
 -- Helpers
 -- ============================================================================
@@ -195,6 +205,13 @@ begin
   lane_open := false;
   undefine lane_bsn;
   undefine lane_count;
+end;
+
+procedure close_link();
+begin
+  link_keep := false;
+  undefine link_bsn;
+  undefine link_count;
 end;
 
 procedure idle_lane_word();
@@ -330,7 +347,10 @@ ruleset lane_choice : 0..LANE_CHOICES-1; ref_choice : REF_IDLE..REF_JUMP do
     valid_tag   : boolean;
     hit         : boolean;
     accept      : boolean;
+    restart     : boolean;
     own         : boolean;
+    link_end    : boolean;
+    end_bsn     : bsn_t;
     entry       : entry_t;
     bsn         : bsn_t;
     offset      : 0..LANE_SPAN-1;
@@ -416,7 +436,9 @@ ruleset lane_choice : 0..LANE_CHOICES-1; ref_choice : REF_IDLE..REF_JUMP do
       if accept then
         bsn := lane_word.bsn;
         entry := entry_of(bsn);
-        accept := next_window & in_window(next_base, bsn) & !holds_tag(entry, bsn);
+        restart := ABORT_FIRST & lane_open & entry_of(lane_bsn) = entry;
+        accept := next_window & in_window(next_base, bsn) & (restart | !holds_tag(entry, bsn));
+        cover "restart of the open block taken" accept & restart & holds_tag(entry, bsn);
       end;
       if lane_open then
         abort_event[entry_of(lane_bsn)] := true;
@@ -464,6 +486,39 @@ ruleset lane_choice : 0..LANE_CHOICES-1; ref_choice : REF_IDLE..REF_JUMP do
       entry := entry_of(lane_bsn);
       if clear_event[entry] & !start_event[entry] then
         close_lane();
+      end;
+    end;
+
+    -- Link view. A block must be stored when its start word lies in the
+    -- window without its end and no valid entry holds its tag, and its
+    -- words then follow in order while no clear empties its entry. Its end
+    -- word claims the read as a set does, so the on-time check covers it.
+    link_end := false;
+    if lane_word.valid & lane_word.sop then
+      close_link();
+      if !lane_word.eop then
+        bsn := lane_word.bsn;
+        entry := entry_of(bsn);
+        if next_window & in_window(next_base, bsn) &
+           !(entries[entry].state = VALID & holds_tag(entry, bsn)) then
+          link_keep := true;
+          link_bsn := bsn;
+          link_count := 1;
+        end;
+      end;
+    elsif link_keep then
+      if clear_event[entry_of(link_bsn)] then
+        close_link();
+      elsif lane_word.valid & lane_word.eop then
+        link_end := link_count = BLOCK_WORDS - 1 & next_window & in_window(next_base, link_bsn);
+        if link_end then
+          end_bsn := link_bsn;
+        end;
+        close_link();
+      elsif lane_word.valid & link_count = BLOCK_WORDS - 1 then
+        close_link();
+      elsif lane_word.valid then
+        link_count := link_count + 1;
       end;
     end;
 
@@ -572,7 +627,10 @@ ruleset lane_choice : 0..LANE_CHOICES-1; ref_choice : REF_IDLE..REF_JUMP do
       lane_word.bsn   := (ref_bsn + BSN_COUNT - LANE_BEHIND + offset) % BSN_COUNT;
     end;
 
-    -- on-time claims from this edge's tag table changes
+    -- on-time claims from the link and from this edge's tag table changes
+    if link_end then
+      mark_set(end_bsn);
+    end;
     for index : entry_t do
       if entries[index].state = VALID & old_entries[index].state != VALID then
         mark_set(entries[index].bsn);
@@ -612,6 +670,7 @@ begin
   ref_open := false;
   undefine ref_word;
   undefine ref_expect;
+  close_link();
 end;
 
 -- ============================================================================

@@ -188,18 +188,22 @@ ruleset offset : 0..LANE_SPAN-1 do
     window
   ==>
   var
-    bsn    : bsn_t;
-    accept : boolean;
+    bsn     : bsn_t;
+    restart : boolean;
+    accept  : boolean;
   begin
     bsn := (read_bsn + BSN_COUNT - LANE_BEHIND + offset) % BSN_COUNT;
+    restart := lane_open & entry_of(lane_bsn) = entry_of(bsn) & holds_tag(entry_of(bsn), bsn);
 
-    -- judged before the abort, so an open block still counts as filling
-    accept := in_window(bsn) & !holds_tag(entry_of(bsn), bsn);
-
+    -- The abort comes before the duplicate check, so the open block's
+    -- filling entry does not make a restart of its own BSN a duplicate.
     if lane_open then
       entry_abort(lane_bsn);
       lane_close();
     end;
+
+    accept := in_window(bsn) & !holds_tag(entry_of(bsn), bsn);
+    cover "restart of the open block taken" accept & restart;
 
     if accept then
       entry_start(bsn);
