@@ -33,3 +33,4 @@ all_01,bsna_slice,9cbfc34,3_place,19.4,0.0,-9.5,,,2777,20356,TAG_WIDTH 38; worst
 all_01,bsna_xbar,9cbfc34,3_place,52.7,0.0,-0.6,,,2840,19376,specification budgets; worst +52.7 ps; 44.7% utilization; SLVT 21.3%
 all_01,bsna_top,9cbfc34,3_place,55.0,0.0,-0.6,,,2324,15480,worst +55.0 ps; 49.8% utilization with blocks; SLVT 3.3%; own cells 10237
 scan_01,all,5a53ece (placed databases),3_place,,,,,,,,scan shift: 60 chains 234 to 327 flops; 17194 flops each in one chain; cut SI seen to fail; four-state reset check passes; cut reset seen to fail
+checks_01,all,9d67bff (placed and CTS scratch data),4_cts,,,,,,,,own checks tried on scratch data: flat setup -553 ps and hold -349 ps; insertion 1029 ps derated; latency 9; SLVT 8.1/18.0/3.3%; channels 11.7 and 9.1 um
