@@ -206,7 +206,9 @@ from the first review.
        fixed until the handshake ends, an APPLY while busy is ignored and
        STATUS bit 0 shows it, and the main domain copies only the holding
        register.
-     - ``+test=apply_overlap``.
+     - ``+test=handshake``: two applies back to back, map writes 0 to 3 ring
+       cycles after APPLY, and an apply held through a main reset that ends
+       at 30 positions around a map write.
    * - R17
      - Registers in two partitions share almost none of their 520 ps of
        insertion, so the 5% derate adds about 52 ps to the 40, 30 and 30 ps
@@ -227,4 +229,6 @@ from the first review.
        loads only when a request is served, and the main side of the
        handshake leaves its answer state only on a ring reset or when the
        request falls (interface specification, section 5.1).
-     - ``+test=counter_reset``.
+     - ``+test=reset_sweep``: a main reset starting at every ``clk`` edge
+       from 0 to 139 after a counter request, with counts chosen so that a
+       half-cleared value would show.

@@ -3,7 +3,7 @@
 # Verilator build and runs of the top-level testbench
 # ============================================================================
 
-SIM_DIR      := $(BUILD)/sim
+SIM_DIR      ?= $(BUILD)/sim
 SIM_OBJ      := $(SIM_DIR)/obj
 SIM_BIN      := $(SIM_OBJ)/Vbsna_tb
 SIM_PERIOD   ?= 0.889

@@ -310,9 +310,12 @@ module bsna_ref
           add_event(l, int'(CNT_DROPPED), 1);
         end
 
-        // accept or reject the start word
+        // The abort comes before the duplicate check, so the entry of the
+        // block that this start word aborts never makes it a duplicate.
         entry     = int'(bsn[2:0]);
-        duplicate = (state_before[entry] != EMPTY) && (tag_before[entry] == bsn);
+        duplicate = (tag_before[entry] == bsn)
+                 && ((state_before[entry] == VALID)
+                     || ((state_before[entry] == FILLING) && (entry != abort_entry)));
         if (in_window(exists_after, first_after, bsn) && !duplicate && !lanes.eop[l]) begin
           start_entry    = entry;
           block_open[l]  = 1'b1;

@@ -30,6 +30,10 @@ module bsna_tb;
   localparam int KIND_HALF          = 14;
   localparam int KIND_RETRY         = 15;
   localparam int KIND_RESTART_ODD   = 16;
+  localparam int KIND_RESTART_FIRST = 17;
+  localparam int KIND_RESTART_LAST  = 18;
+  localparam int KIND_RESTART_CUT   = 19;
+  localparam int KIND_RESTART_ENTRY = 20;
 
   // reference block shapes
   localparam int REF_NORMAL = 0;
@@ -235,6 +239,9 @@ module bsna_tb;
   logic [15:0] rec_any   [logic [63:0]];
   logic [15:0] rec_all   [logic [63:0]];
   int          rec_words [logic [63:0]];
+  logic [63:0] rec_map   [logic [63:0]];
+  logic [15:0] rec_known [logic [63:0]];
+  bit          rec_mixed [logic [63:0]];
 
   // comparison and results
   bit          compare_on;
@@ -376,6 +383,25 @@ module bsna_tb;
       rec_any[bsn]   |= out_filler;
       rec_all[bsn]   &= out_filler;
       rec_words[bsn] += 1;
+    end
+
+    // input lane of each output lane, from the data signature
+    if (out_valid) begin
+      if (out_sop || !rec_map.exists(bsn)) begin
+        rec_map[bsn]   = '0;
+        rec_known[bsn] = '0;
+        rec_mixed[bsn] = 1'b0;
+      end
+      for (int j = 0; j < LANES; j++) begin
+        logic [3:0] source;
+        source = out_data[64*j + 56 +: 4];
+        if (!out_filler[j]) begin
+          if (rec_known[bsn][j] && rec_map[bsn][4*j +: 4] != source)
+            rec_mixed[bsn] = 1'b1;
+          rec_map[bsn][4*j +: 4] = source;
+          rec_known[bsn][j]      = 1'b1;
+        end
+      end
     end
 
     // latency from the reference start word
@@ -990,6 +1016,22 @@ module bsna_tb;
       KIND_RESTART_ODD: begin
         next = place_words(lane, bsn, at, 11, -1, 1'b1);
         next = place_words(lane, bsn, next, 32, 31, 1'b1);
+      end
+      KIND_RESTART_FIRST: begin
+        next = place_words(lane, bsn, at, 1, -1, 1'b1);
+        next = place_words(lane, bsn, next, 32, 31, 1'b1);
+      end
+      KIND_RESTART_LAST: begin
+        next = place_words(lane, bsn, at, 31, -1, 1'b1);
+        next = place_words(lane, bsn, next, 32, 31, 1'b1);
+      end
+      KIND_RESTART_CUT: begin
+        next = place_words(lane, bsn, at, 10, -1, 1'b1);
+        next = place_words(lane, bsn, next, 12, -1, 1'b1);
+      end
+      KIND_RESTART_ENTRY: begin
+        next = place_words(lane, bsn, at, 10, -1, 1'b1);
+        next = place_words(lane, bsn + 64'd8, next, 32, 31, 1'b1);
       end
       default:
         next = place_words(lane, bsn, at, 32, 31, 1'b1);

@@ -187,52 +187,185 @@
   endtask
 
   // ==========================================================================
-  // Duplicates (R1)
+  // Duplicates (R1) and restarts of the open block
   // ==========================================================================
 
-  task automatic test_duplicate();
+  task automatic duplicate_blocks(int depth);
     logic [31:0] value;
+    int          top;
+    logic [63:0] map;
+    group_begin($sformatf("duplicate depth %0d", depth));
+    map = random_map(1'b0);
+    configure(depth, 1'b1, map);
+    next_q = random_bsn();
+    lanes_default(next_q - 64'(depth));
+
+    // end word of the original at the last on-time edge and before it
+    top = 96 * depth - 31;
+    lag[0]  = top;      lane_kind[0]  = KIND_NORMAL;
+    lag[1]  = top;      lane_kind[1]  = KIND_DUP_WHOLE;
+    lag[2]  = top - 1;  lane_kind[2]  = KIND_DUP_WHOLE;
+    lag[3]  = top - 2;  lane_kind[3]  = KIND_DUP_WHOLE;
+    lag[4]  = top;      lane_kind[4]  = KIND_DUP_TRUNC;
+    lag[5]  = top - 1;  lane_kind[5]  = KIND_DUP_TRUNC;
+    lag[6]  = top;      lane_kind[6]  = KIND_DUP_SHORT;
+    lag[7]  = top;      lane_kind[7]  = KIND_DUP_SOPEOP;
+    lag[8]  = 1;        lane_kind[8]  = KIND_DUP_WHOLE;
+    lag[9]  = 1;        lane_kind[9]  = KIND_DUP_TRUNC;
+    lag[10] = top + 1;  lane_kind[10] = KIND_DUP_WHOLE;
+    lag[11] = top + 1;  lane_kind[11] = KIND_DUP_TRUNC;
+    for (int l = 12; l < LANES; l++) begin
+      lag[l]       = int'($urandom_range(1, top));
+      lane_kind[l] = (l % 2 == 0) ? KIND_DUP_WHOLE : KIND_DUP_TRUNC;
+    end
+
+    burst(12, 96);
+    expect_blocks(burst_q0, 12 - depth, 16'h0C00, 16'hF3FF, map, "duplicate");
+    counter_read(1, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(4, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(7, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(1, int'(CNT_LOST), 1'b0, value);
+    counter_read(10, int'(CNT_LOST), 1'b0, value);
+    group_end();
+  endtask
+
+  // Restarts on every lane in steady traffic, blocks 64 edges apart. A
+  // 32-word block then ends on time up to a lag of 64 * depth - 31, and a
+  // start word is in the window from a lag of -(64 * (7 - depth) - 1).
+  task automatic restart_traffic(int depth);
+    logic [31:0] value;
+    logic [63:0] map;
+    int          on_time;
+    int          early;
+    int          blocks;
+    group_begin($sformatf("restart traffic depth %0d", depth));
+    map = random_map(1'b0);
+    configure(depth, 1'b1, map);
+    next_q = random_bsn();
+    lanes_default(next_q - 64'(depth));
+    on_time = 64 * depth - 31;
+    early   = -(64 * (7 - depth) - 1);
+
+    // the copy after 10, 1 and 31 words, at and after its last on-time edge
+    lag[0]  = 5;
+    lag[1]  = 5;              lane_kind[1]  = KIND_RESTART_SAME;
+    lag[2]  = on_time - 10;   lane_kind[2]  = KIND_RESTART_SAME;
+    lag[3]  = on_time - 9;    lane_kind[3]  = KIND_RESTART_SAME;
+    lag[4]  = 5;              lane_kind[4]  = KIND_RESTART_FIRST;
+    lag[5]  = on_time - 1;    lane_kind[5]  = KIND_RESTART_FIRST;
+    lag[6]  = 1;              lane_kind[6]  = KIND_RESTART_LAST;
+    lag[7]  = on_time - 31;   lane_kind[7]  = KIND_RESTART_LAST;
+
+    // a cut copy, another BSN of the same entry, another entry
+    lag[8]  = 5;              lane_kind[8]  = KIND_RESTART_CUT;
+    lag[9]  = 5;              lane_kind[9]  = KIND_RESTART_ENTRY;  kind_every[9]  = 3;
+    lag[10] = 5;              lane_kind[10] = KIND_RESTART_OTHER;  kind_every[10] = 2;
+
+    // leading lanes at the earliest start, a duplicate of a completed block
+    lag[11] = early;          lane_kind[11] = KIND_RESTART_SAME;
+    lag[12] = early;          lane_kind[12] = KIND_RESTART_FIRST;
+    lag[13] = early + 3;      lane_kind[13] = KIND_RESTART_LAST;
+    lag[14] = 5;              lane_kind[14] = KIND_DUP_WHOLE;      kind_every[14] = 2;
+    lag[15] = int'($urandom_range(1, on_time - 10));
+    lane_kind[15]  = KIND_RESTART_SAME;
+    kind_every[15] = 2;
+
+    blocks = 12;
+    burst(blocks, 64);
+
+    // every lane has its blocks in the window from block q0 + 7 - depth on
+    for (int k = 7; k < blocks; k++) begin
+      logic [63:0] bsn;
+      logic [15:0] filler;
+      bsn    = burst_q0 + 64'(k) - 64'(depth);
+      filler = 16'h0108;
+      if (bsn % 64'd3 == 0)
+        filler[9] = 1'b1;
+      expect_blocks(bsn, 1, filler, ~filler, map, "restart");
+    end
+    counter_read(1, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(3, int'(CNT_LOST), 1'b0, value);
+    counter_read(8, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(9, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(11, int'(CNT_DROPPED), 1'b0, value);
+    counter_read(14, int'(CNT_DROPPED), 1'b0, value);
+    group_end();
+  endtask
+
+  // One block of BSN b on each lane after a main reset, read by the third of
+  // four reference blocks. Counts are derived by hand from the abort rule.
+  task automatic restart_directed(int depth);
+    logic [63:0] map;
+    logic [63:0] bsn;
+    longint      done;
+    longint      at;
+    longint      next;
+    longint      last_on_time;
+    int          lost    [11];
+    int          dropped [11];
+    lost    = '{3, 3, 3, 3, 4, 4, 4, 3, 3, 4, 3};
+    dropped = '{0, 1, 1, 1, 2, 2, 2, 1, 2, 1, 1};
+
+    main_reset(16);
+    group_begin($sformatf("restart directed depth %0d", depth));
+    map = random_map(1'b0);
+    configure(depth, 1'b1, map);
+    next_q = random_bsn();
+    for (int l = 0; l < LANES; l++)
+      lane_on[l] = 1'b0;
+    burst_place(4, 64, done);
+    bsn          = burst_q0 + 64'd2 - 64'(depth);
+    at           = burst_t0 + 66;
+    last_on_time = burst_t0 + 128;
+
+    // a whole block, then restarts after 10, 1 and 31 words
+    void'(place_block(0, bsn, at, KIND_NORMAL));
+    void'(place_block(1, bsn, at, KIND_RESTART_SAME));
+    void'(place_block(2, bsn, at, KIND_RESTART_FIRST));
+    void'(place_block(3, bsn, at, KIND_RESTART_LAST));
+
+    // copies that never complete: no end word, an early end word
+    void'(place_block(4, bsn, at, KIND_RESTART_CUT));
+    next = place_words(5, bsn, at, 10, -1, 1'b1);
+    void'(place_words(5, bsn, next, 12, 11, 1'b1));
+
+    // restarts by b + 8 (same entry, outside the window) and by b + 1
+    void'(place_block(6, bsn, at, KIND_RESTART_ENTRY));
+    next = place_words(7, bsn, at, 10, -1, 1'b1);
+    void'(place_words(7, bsn + 64'd1, next, 32, 31, 1'b1));
+
+    // two restarts before the copy
+    next = place_words(8, bsn, at, 10, -1, 1'b1);
+    next = place_words(8, bsn, next, 10, -1, 1'b1);
+    void'(place_words(8, bsn, next, 32, 31, 1'b1));
+
+    // the copy one edge late, and at the last on-time edge
+    void'(place_block(9, bsn, last_on_time + 1 - 41, KIND_RESTART_SAME));
+    void'(place_block(10, bsn, last_on_time - 41, KIND_RESTART_SAME));
+    wait_edge(done);
+
+    expect_blocks(bsn, 1, 16'hFAF0, 16'h050F, map, "restart directed");
+    expect_blocks(bsn + 64'd1, 1, 16'hFF7F, 16'h0080, map, "restart by the next BSN");
+    for (int l = 0; l < 11; l++) begin
+      expect_counter(l, int'(CNT_LOST), lost[l], "restart directed");
+      expect_counter(l, int'(CNT_DROPPED), dropped[l], "restart directed");
+    end
+    expect_counter(1, int'(CNT_FILLER), 3 * 32, "restart directed");
+    expect_counter(4, int'(CNT_FILLER), 4 * 32, "restart directed");
+    group_end();
+  endtask
+
+  task automatic test_duplicate();
     start_up(1'b0);
     for (int pass = 0; pass < 2; pass++) begin
-      int          depth;
-      int          top;
-      logic [63:0] map;
+      int depth;
       depth = (pass == 0) ? 1 : 6;
       if (pass > 0)
         main_reset(16);
-      group_begin($sformatf("duplicate depth %0d", depth));
-      map = random_map(1'b0);
-      configure(depth, 1'b1, map);
-      next_q = random_bsn();
-      lanes_default(next_q - 64'(depth));
-
-      // end word of the original at the last on-time edge and before it
-      top = 96 * depth - 31;
-      lag[0]  = top;      lane_kind[0]  = KIND_NORMAL;
-      lag[1]  = top;      lane_kind[1]  = KIND_DUP_WHOLE;
-      lag[2]  = top - 1;  lane_kind[2]  = KIND_DUP_WHOLE;
-      lag[3]  = top - 2;  lane_kind[3]  = KIND_DUP_WHOLE;
-      lag[4]  = top;      lane_kind[4]  = KIND_DUP_TRUNC;
-      lag[5]  = top - 1;  lane_kind[5]  = KIND_DUP_TRUNC;
-      lag[6]  = top;      lane_kind[6]  = KIND_DUP_SHORT;
-      lag[7]  = top;      lane_kind[7]  = KIND_DUP_SOPEOP;
-      lag[8]  = 1;        lane_kind[8]  = KIND_DUP_WHOLE;
-      lag[9]  = 1;        lane_kind[9]  = KIND_DUP_TRUNC;
-      lag[10] = top + 1;  lane_kind[10] = KIND_DUP_WHOLE;
-      lag[11] = top + 1;  lane_kind[11] = KIND_DUP_TRUNC;
-      for (int l = 12; l < LANES; l++) begin
-        lag[l]       = int'($urandom_range(1, top));
-        lane_kind[l] = (l % 2 == 0) ? KIND_DUP_WHOLE : KIND_DUP_TRUNC;
-      end
-
-      burst(12, 96);
-      expect_blocks(burst_q0, 12 - depth, 16'h0C00, 16'hF3FF, map, "duplicate");
-      counter_read(1, int'(CNT_DROPPED), 1'b0, value);
-      counter_read(4, int'(CNT_DROPPED), 1'b0, value);
-      counter_read(7, int'(CNT_DROPPED), 1'b0, value);
-      counter_read(1, int'(CNT_LOST), 1'b0, value);
-      counter_read(10, int'(CNT_LOST), 1'b0, value);
-      group_end();
+      duplicate_blocks(depth);
+      main_reset(16);
+      restart_traffic(depth);
+      restart_directed(depth);
     end
   endtask
 
@@ -586,7 +719,7 @@
           expect_blocks(bsn, 1, 16'h1200, 16'h6DFF, map, "odd block",
                         (shapes[phase] == REF_SHORT) ? 20 : 32);
         else
-          expect_blocks(bsn, 1, 16'h323E, 16'h4DC1, map, "even block",
+          expect_blocks(bsn, 1, 16'h321E, 16'h4DE1, map, "even block",
                         (shapes[phase] == REF_SHORT) ? 20 : 32);
       end
       group_end();
@@ -720,6 +853,116 @@
     expect_blocks(next_q - 64'd8, 1, 16'h0000, 16'hFFFF, old_map, "old map up to the last word");
     expect_blocks(next_q - 64'd6, 1, 16'h0000, 16'hFFFF, new_map, "new map from the start word");
     counter_read(0, int'(CNT_LOST), 1'b0, value);
+    group_end();
+
+    apply_in_traffic();
+  endtask
+
+  // An apply while the reference runs, with the APPLY written at 16 points
+  // of a block. The map switches at one start word, and an apply captured at
+  // edge k acts from the first reference start word sampled at edge k or
+  // later. k is not seen at the ports, but it lies after the APPLY write and
+  // before busy is seen clear, and its distance from the write is the same
+  // for every apply to within the clock phases.
+  task automatic apply_in_traffic();
+    longint latency_low;
+    longint latency_high;
+    group_begin("apply in traffic");
+    configure(3, 1'b1, random_map(1'b0));
+    next_q = random_bsn();
+    lanes_default(next_q - 64'd3);
+    for (int l = 0; l < LANES; l++)
+      lag[l] = int'($urandom_range(1, 30));
+    burst(3, 32);
+    latency_low  = -1000;
+    latency_high = 1000;
+
+    for (int i = 0; i < 16; i++) begin
+      logic [63:0] map_old;
+      logic [63:0] map_new;
+      logic [31:0] status;
+      longint      done;
+      longint      apply_edge;
+      longint      clear_edge;
+      int          switch_block;
+      map_old = cur_map;
+      for (int j = 0; j < LANES; j++)
+        map_new[4*j +: 4] = map_old[4*j +: 4] + 4'(1 + i % 15);
+      ring_write(REG_MAP_LO, map_new[31:0]);
+      ring_write(REG_MAP_HI, map_new[63:32]);
+
+      // The reference model switches only at the next pause, so the
+      // outputs are checked here by their BSNs and data signatures.
+      compare_on = 1'b0;
+      records_clear();
+      burst_place(8, 32, done);
+      wait_edge(burst_t0 + 64 + 2 * i);
+      @(ring_tick);
+      apply_edge = clk_edge_at($realtime + 35.0);
+      void'(ring_frame_push(header(1'b1, RING_NODE, REG_APPLY), 32'h1));
+      do
+        ring_read(REG_STATUS, status);
+      while (status[0]);
+      clear_edge = clk_edge_at($realtime - 15.0);
+      wait_edge(done);
+      commit_applied();
+      compare_on = 1'b1;
+
+      // old map up to one start word, the new map from it on
+      switch_block = -1;
+      for (int k = 0; k < 8; k++) begin
+        logic [63:0] bsn;
+        logic [15:0] known;
+        bit          is_old;
+        bit          is_new;
+        bsn = burst_q0 + 64'(k) - 64'd3;
+        if (!rec_words.exists(bsn) || rec_words[bsn] != 32) begin
+          directed(1'b0, $sformatf("apply in traffic: block %h not read whole", bsn));
+          continue;
+        end
+        known  = rec_known[bsn];
+        is_old = 1'b1;
+        is_new = 1'b1;
+        for (int j = 0; j < LANES; j++) begin
+          if (known[j] && rec_map[bsn][4*j +: 4] != map_old[4*j +: 4])
+            is_old = 1'b0;
+          if (known[j] && rec_map[bsn][4*j +: 4] != map_new[4*j +: 4])
+            is_new = 1'b0;
+        end
+        directed(!rec_mixed[bsn] && known != '0 && (is_old || is_new),
+                 $sformatf("apply in traffic: block %h of neither map", bsn));
+        if (switch_block < 0 && is_new && !is_old)
+          switch_block = k;
+        if (switch_block >= 0)
+          directed(is_new, $sformatf("apply in traffic: block %h back on the old map", bsn));
+      end
+
+      if (switch_block <= 0) begin
+        directed(1'b0, $sformatf("apply in traffic: switch at block %0d", switch_block));
+      end else begin
+        longint switch_edge;
+        longint before_edge;
+        switch_edge = u_ref.start_edge[burst_q0 + 64'(switch_block) - 64'd3];
+        before_edge = u_ref.start_edge[burst_q0 + 64'(switch_block) - 64'd4];
+        directed(switch_edge >= apply_edge + 2,
+                 $sformatf("apply in traffic: start word at edge %0d switched, APPLY at %0d",
+                           switch_edge, apply_edge));
+        directed(before_edge < clear_edge,
+                 $sformatf("apply in traffic: old map from edge %0d, busy clear at %0d",
+                           before_edge, clear_edge));
+        if (before_edge - apply_edge + 1 > latency_low)
+          latency_low = before_edge - apply_edge + 1;
+        if (switch_edge - apply_edge < latency_high)
+          latency_high = switch_edge - apply_edge;
+      end
+    end
+    $display("BENCH apply capture %0d to %0d edges after the APPLY write", latency_low,
+             latency_high);
+    directed(latency_high - latency_low >= -2,
+             $sformatf("apply in traffic: no capture delay fits every switch (%0d to %0d)",
+                       latency_low, latency_high));
+    burst(3, 32);
+    expect_blocks(burst_q0 - 64'd2, 2, 16'h0000, 16'hFFFF, cur_map, "after applies in traffic");
     group_end();
   endtask
 
@@ -875,6 +1118,204 @@
       sum += value;
       directed(sum == 12 * 32, $sformatf("filler words counted across clears: %0d", sum));
     end
+    group_end();
+  endtask
+
+  // ==========================================================================
+  // Applies that meet other ring writes
+  // ==========================================================================
+
+  function automatic void commit_applied();
+    u_ref.commit_config(snap_depth, snap_enable, snap_map);
+    cur_depth        = snap_depth;
+    cur_enable       = snap_enable;
+    cur_map          = snap_map;
+    config_uncertain = 1'b0;
+  endfunction
+
+  function automatic void records_clear();
+    rec_any.delete();
+    rec_all.delete();
+    rec_words.delete();
+    rec_map.delete();
+    rec_known.delete();
+    rec_mixed.delete();
+  endfunction
+
+  function automatic void ring_results_clear(longint first, longint last);
+    for (longint i = first; i < last; i++) begin
+      ring_result.delete(i);
+      ring_result_frame.delete(i);
+    end
+  endfunction
+
+  // first clk edge, as counted by posedge_count, at or after a time
+  function automatic longint clk_edge_at(real time_ns);
+    real steps;
+    steps = (time_ns * 1000.0 - real'(clk_low_ps)) / real'(clk_low_ps + clk_high_ps);
+    return longint'($ceil(steps)) + 1;
+  endfunction
+
+  // the blocks of the last burst were read at this depth, and no others
+  task automatic expect_read_depth(int depth, int blocks, string what);
+    for (int k = 0; k < blocks; k++) begin
+      logic [63:0] bsn;
+      bsn = burst_q0 + 64'(k) - 64'(depth);
+      directed(rec_words.exists(bsn) && rec_words[bsn] == 32,
+               $sformatf("%s: block %h not read at depth %0d", what, bsn, depth));
+    end
+    directed(rec_words.num() == blocks,
+             $sformatf("%s: %0d blocks read, expected %0d", what, rec_words.num(), blocks));
+  endtask
+
+  task automatic apply_back_to_back();
+    logic [31:0] status;
+    logic [63:0] map;
+    longint      first;
+    group_begin("two applies back to back");
+    map = random_map(1'b0);
+    configure(5, 1'b1, map);
+    next_q = random_bsn();
+    lanes_default(next_q - 64'd5);
+    for (int l = 0; l < LANES; l++)
+      lag[l] = int'($urandom_range(1, 30));
+    burst(3, 32);
+
+    // This design's apply handshake takes seven ring cycles, so an APPLY
+    // written six cycles after another meets it busy. STATUS read right
+    // after it shows busy only if that second APPLY was taken.
+    first = ring_frame_push(header(1'b1, RING_NODE, REG_CONTROL), 32'h0000_0103);
+    void'(ring_frame_push(header(1'b1, RING_NODE, REG_APPLY), 32'h1));
+    void'(ring_frame_push(header(1'b1, RING_NODE, REG_CONTROL), 32'h0000_0104));
+    void'(ring_frame_push(header(1'b1, RING_NODE, REG_APPLY), 32'h1));
+    void'(ring_frame_push(header(1'b0, RING_NODE, REG_STATUS), 32'h0));
+    ring_wait_seen(first + 15);
+    status = {ring_result[first+13], ring_result[first+14]};
+    ring_results_clear(first, first + 15);
+    directed(!status[0], $sformatf("STATUS %h right after the second APPLY", status));
+    wait_handshakes(1'b1, 1'b0);
+    commit_applied();
+    directed(cur_depth == 3'd3, $sformatf("two applies: depth %0d applied", cur_depth));
+    expect_register(REG_CONTROL, 32'h0000_0104, "CONTROL after two applies");
+    records_clear();
+    burst(3, 32);
+    expect_read_depth(3, 3, "two applies");
+
+    // a third apply, seen busy, brings the depth written during the first
+    first = ring_frame_push(header(1'b1, RING_NODE, REG_APPLY), 32'h1);
+    void'(ring_frame_push(header(1'b0, RING_NODE, REG_STATUS), 32'h0));
+    ring_wait_seen(first + 6);
+    status = {ring_result[first+4], ring_result[first+5]};
+    ring_results_clear(first, first + 6);
+    directed(status[0], $sformatf("STATUS %h right after the third APPLY", status));
+    wait_handshakes(1'b1, 1'b0);
+    commit_applied();
+    directed(cur_depth == 3'd4, $sformatf("third apply: depth %0d applied", cur_depth));
+    records_clear();
+    burst(3, 32);
+    expect_read_depth(4, 3, "third apply");
+    group_end();
+  endtask
+
+  // MAP_LO, MAP_HI or both written 0 to 3 ring cycles after an APPLY, so
+  // in each phase of its handshake
+  task automatic apply_map_write();
+    group_begin("map written during an apply");
+    configure(2, 1'b1, random_map(1'b0));
+    for (int l = 0; l < LANES; l++)
+      lane_next[l] = next_q - 64'd2;
+    burst(2, 32);
+    for (int i = 0; i < 12; i++) begin
+      logic [63:0] map_new;
+      logic [63:0] map_late;
+      int          gap;
+      int          which;
+      gap      = i / 3;
+      which    = i % 3;
+      map_new  = random_map(1'b0);
+      map_late = random_map(1'b1);
+      ring_write(REG_MAP_LO, map_new[31:0]);
+      ring_write(REG_MAP_HI, map_new[63:32]);
+      void'(ring_frame_push(header(1'b1, RING_NODE, REG_APPLY), 32'h1));
+      for (int k = 0; k < gap; k++)
+        ring_push_idle();
+      if (which != 1)
+        void'(ring_frame_push(header(1'b1, RING_NODE, REG_MAP_LO), map_late[31:0]));
+      if (which != 0)
+        void'(ring_frame_push(header(1'b1, RING_NODE, REG_MAP_HI), map_late[63:32]));
+      ring_wait_seen(ring_pushed);
+      wait_handshakes(1'b1, 1'b0);
+      commit_applied();
+      directed(cur_map == map_new, $sformatf("map write %0d cycles after APPLY reached the apply",
+                                             gap));
+      burst(3, 32);
+      expect_blocks(burst_q0 - 64'd1, 2, 16'h0000, 16'hFFFF, map_new, "map of the apply");
+
+      // the late write waits for the next apply
+      apply_now();
+      directed(cur_map == {(which != 0) ? map_late[63:32] : map_new[63:32],
+                           (which != 1) ? map_late[31:0] : map_new[31:0]},
+               "map written during an apply, at the next apply");
+      burst(3, 32);
+      expect_blocks(burst_q0 - 64'd1, 2, 16'h0000, 16'hFFFF, cur_map, "map of the next apply");
+    end
+    group_end();
+  endtask
+
+  // An APPLY written while the main domain is in reset waits for it. MAP_LO
+  // and MAP_HI are written three ring cycles apart, and the main logic leaves
+  // reset from 8 clk edges before the MAP_LO write to 4 ring cycles after
+  // it, every edge up to 12 after. It leaves reset two edges after the first
+  // edge that samples rst_n high.
+  task automatic apply_through_reset();
+    logic [31:0] status;
+    logic [63:0] map_late;
+    int          depth;
+    group_begin("apply held by a main reset");
+    for (int step = 0; step < 30; step++) begin
+      logic [63:0] map_held;
+      longint      write_edge;
+      longint      first_high;
+      int          offset;
+      offset   = (step <= 20) ? step - 8 : 12 + 4 * (step - 20);
+      depth    = 2 + step % 5;
+      map_held = random_map(1'b0);
+      map_late = random_map(1'b1);
+      ring_write(REG_CONTROL, 32'h0000_0100 | 32'(depth));
+      ring_write(REG_MAP_LO, map_held[31:0]);
+      ring_write(REG_MAP_HI, map_held[63:32]);
+      main_hold = 1'b1;
+      wait_cycles(4);
+      ring_write(REG_APPLY, 32'h1);
+      ring_read(REG_STATUS, status);
+      directed(status[0], $sformatf("STATUS %h with the apply held by the main reset", status));
+
+      // A frame pushed at a ring tick takes its low half 35 ns later.
+      @(ring_tick);
+      write_edge = clk_edge_at($realtime + 35.0);
+      first_high = write_edge + 64'(offset) - 2;
+      void'(main_reset_place(posedge_count + 1, int'(first_high - posedge_count - 1)));
+      main_hold = 1'b0;
+      void'(ring_frame_push(header(1'b1, RING_NODE, REG_MAP_LO), map_late[31:0]));
+      void'(ring_frame_push(header(1'b1, RING_NODE, REG_MAP_HI), map_late[63:32]));
+      ring_wait_seen(ring_pushed);
+      wait_edge(first_high + 4);
+      wait_handshakes(1'b1, 1'b0);
+      commit_applied();
+      directed(cur_map == map_held && cur_depth == 3'(depth),
+               $sformatf("apply held by a main reset, map write %0d edges after it ends", -offset));
+
+      // the window restarts at the first read, so blocks from q0 on are whole
+      for (int l = 0; l < LANES; l++)
+        lane_next[l] = next_q - 64'(depth);
+      burst(depth + 2, 32);
+      expect_blocks(burst_q0, 2, 16'h0000, 16'hFFFF, map_held, "apply held by a main reset");
+    end
+    apply_now();
+    directed(cur_map == map_late, "map written during the held apply, at the next apply");
+    burst(3, 32);
+    expect_blocks(burst_q0 + 64'd2 - 64'(depth), 1, 16'h0000, 16'hFFFF, map_late,
+                  "map written during the held apply");
     group_end();
   endtask
 
@@ -1040,6 +1481,10 @@
       end
     end
     group_end();
+
+    apply_back_to_back();
+    apply_map_write();
+    apply_through_reset();
   endtask
 
   // ==========================================================================
@@ -1178,23 +1623,29 @@
     logic [31:0] value;
     int          answered_before;
     int          answered_after;
+    int          first_kept;
+    logic [31:0] status;
     int          applied;
     int          not_applied;
     start_up(1'b0);
 
+    // The reset starts at every clk edge from before the request until well
+    // after the main side has acknowledged it. Counts of 3, 5, 6 and 7 make
+    // any mixture of the old count and zero visible.
     group_begin("main reset in a counter request");
     answered_before = 0;
     answered_after  = 0;
-    for (int offset = 0; offset < 120; offset++) begin
+    first_kept      = -1;
+    for (int offset = 0; offset < 140; offset++) begin
       int     events;
       int     lane;
       longint start;
       longint first_high;
-      events = 1 + offset % 4;
+      events = (offset % 4 == 0) ? 3 : 4 + offset % 4;
       lane   = offset % LANES;
       for (int i = 0; i < events; i++)
         void'(place_words(lane, random_bsn(), posedge_count + 3 + 2 * i, 1, 0, 1'b1));
-      wait_cycles(12);
+      wait_cycles(24);
       @(ring_tick);
       start = posedge_count;
       counter_request(lane, int'(CNT_DROPPED), offset % 2 == 1, 1'b0);
@@ -1202,14 +1653,27 @@
       counter_answer(value);
       directed(value == events || value == 0,
                $sformatf("reset %0d cycles in: counter reads %0d of %0d", offset, value, events));
-      if (value == events)
+      if (value == events) begin
         answered_before += 1;
-      else
+        if (first_kept < 0)
+          first_kept = offset;
+      end else begin
         answered_after += 1;
+      end
+
+      // ready is set once, and the value stays after the reset
       wait_edge(first_high + 4);
+      wait_ring(2);
+      expect_register(REG_CNT_DATA, value, $sformatf("COUNTER_DATA after a reset %0d cycles in",
+                                                     offset));
+      ring_read(REG_STATUS, status);
+      directed(status[2:1] == 2'b10, $sformatf("reset %0d cycles in: STATUS %h after the answer",
+                                               offset, status));
     end
-    $display("BENCH counter answers: %0d before the reset, %0d after it", answered_before,
-             answered_after);
+    $display("BENCH counter answers: %0d before the reset, %0d after it, first kept at %0d",
+             answered_before, answered_after, first_kept);
+    directed(first_kept >= 0 && 140 - first_kept > 4 * 12,
+             $sformatf("sweep ends %0d cycles after the first answer kept", 140 - first_kept));
     group_end();
 
     group_begin("main reset in an apply");
@@ -1320,15 +1784,15 @@
   function automatic longint test_watchdog_ns(string name);
     case (name)
       "workload":    return 15000;
-      "duplicate":   return 20000;
+      "duplicate":   return 60000;
       "ontime":      return 40000;
       "stale":       return 20000;
       "blocks":      return 75000;
       "crossbar":    return 30000;
       "ring":        return 45000;
-      "handshake":   return 75000;
+      "handshake":   return 150000;
       "reset":       return 35000;
-      "reset_sweep": return 180000;
+      "reset_sweep": return 250000;
       "random":      return 25000;
       default:       return 1000;
     endcase
