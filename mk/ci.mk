@@ -7,7 +7,7 @@ SIGNOFF      ?= signoff
 LEVELS       := bsna_slice bsna_xbar bsna_top
 FAST_CHECKS  ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci signoff-fast signoff-early signoff
+.PHONY: ci signoff-fast signoff-early
 
 # ----------------------------------------------------------------------------
 # Function checks on every level
@@ -30,15 +30,6 @@ signoff-early: slice-place xbar-synth top-synth
 	  --out $(BUILD)/signoff/bsna_xbar.early
 	$(SIGNOFF) run signoff/bsna_top.toml -j $(THREADS) --early $(TOP_SYNTH_V) \
 	  --out $(BUILD)/signoff/bsna_top.early
-
-# ----------------------------------------------------------------------------
-# Whole sign-off, outside CI
-# ----------------------------------------------------------------------------
-
-signoff:
-	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \
-	done
 
 ci: model-test four-state signoff-fast slice-ci signoff-early
 
