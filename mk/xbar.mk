@@ -1,6 +1,6 @@
 # ============================================================================
 # xbar.mk
-# Crossbar: synthesis, floorplan, placement, congestion and CI flow
+# Crossbar: synthesis to GDS, ECO, checks and sign-off
 # ============================================================================
 
 ifeq ($(origin ORFS),undefined)
@@ -16,8 +16,9 @@ XBAR_FLOORPLAN  := $(XBAR_BUILD)/floorplan
 XBAR_SYNTH_V    := $(XBAR_RESULTS)/1_2_yosys.v
 XBAR_THREADS    ?= $(THREADS)
 XBAR_ORFS        = $(ORFS) NUM_CORES=$(XBAR_THREADS) DESIGN_CONFIG=$(XBAR_CONFIG) WORK_HOME=$(XBAR_BUILD)
+XBAR_LAYOUT      = $(ORFS_LAYOUT) NUM_CORES=$(XBAR_THREADS) DESIGN_CONFIG=$(ROOT)/flow/xbar/layout.mk WORK_HOME=$(XBAR_BUILD)
 
-.PHONY: xbar-floorplan-files xbar-synth xbar-floorplan xbar-place xbar-congestion xbar-ci xbar-timing
+.PHONY: xbar-floorplan-files xbar-synth xbar-floorplan xbar-place xbar-cts xbar-grt xbar-route xbar-eco xbar-final xbar-congestion xbar-ci xbar-timing
 
 # ----------------------------------------------------------------------------
 # Stage inputs, relative to the checkout
@@ -29,6 +30,10 @@ XBAR_FPLAN_IN   = $(XBAR_SETTINGS) flow/floorplan/floorplan.py flow/floorplan/ge
                   flow/floorplan/xbar.py flow/xbar/pins.tcl flow/xbar/pdn.tcl \
                   flow/common/scan_swap.tcl
 XBAR_PLACE_IN   = $(XBAR_SETTINGS) flow/common/scan_stitch.tcl
+XBAR_CTS_IN     = $(XBAR_SETTINGS) flow/xbar/layout.mk flow/xbar/bsna_xbar.sdc flow/xbar/pre_cts.tcl flow/xbar/post_cts.tcl
+XBAR_GRT_IN     = $(XBAR_CTS_IN)
+XBAR_ROUTE_IN   = $(XBAR_CTS_IN)
+XBAR_ECO_IN     = $(XBAR_CTS_IN) flow/xbar/extract.tcl flow/xbar/eco.tcl
 
 $(XBAR_STAMPS)/%.sha: FORCE
 	@$(STAMP) $@ $(XBAR_$(shell echo $* | tr a-z A-Z)_IN)
@@ -58,9 +63,44 @@ $(XBAR_RESULTS)/3_3_place_gp.odb: $(XBAR_RESULTS)/2_floorplan.odb $(XBAR_STAMPS)
 $(XBAR_RESULTS)/3_place.odb: $(XBAR_RESULTS)/3_3_place_gp.odb
 	$(XBAR_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# From the tree on, the resizer may size the scan flops (ORFS_LAYOUT), and
+# layout.mk adds its settings to config.mk.
+$(XBAR_RESULTS)/4_cts.odb: $(XBAR_RESULTS)/3_place.odb $(XBAR_STAMPS)/cts.sha
+	$(XBAR_LAYOUT) do-cts
+
+$(XBAR_RESULTS)/5_1_grt.odb: $(XBAR_RESULTS)/4_cts.odb $(XBAR_STAMPS)/grt.sha
+	$(XBAR_LAYOUT) do-5_1_grt
+
+$(XBAR_RESULTS)/5_3_fillcell.odb: $(XBAR_RESULTS)/5_1_grt.odb $(XBAR_STAMPS)/route.sha
+	$(XBAR_LAYOUT) do-5_2_route do-5_3_fillcell
+
+# ECO round on the routed database: extract.tcl extracts the routed, filled
+# database, and eco.tcl repairs what is left against it and routes the
+# changes. Its result is 5_route.odb, so the final report and GDS steps
+# take it like any route.
+$(XBAR_RESULTS)/5_route.odb: $(XBAR_RESULTS)/5_3_fillcell.odb $(XBAR_STAMPS)/eco.sha
+	$(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	    EXTRACT_ODB=$(XBAR_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(XBAR_RESULTS)/5_3_fillcell.spef
+	$(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_ODB=$(XBAR_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(XBAR_RESULTS)/5_3_fillcell.spef \
+	    ECO_OUT=$(XBAR_RESULTS)/5_route.odb
+	$(XBAR_LAYOUT) do-5_route.sdc
+
+# 6_final.odb, .v, .def and .spef come from the final report step.
+$(XBAR_RESULTS)/6_final.odb: $(XBAR_RESULTS)/5_route.odb
+	$(XBAR_LAYOUT) do-finish
+
+$(XBAR_RESULTS)/6_final.gds: $(XBAR_RESULTS)/6_final.odb
+	$(XBAR_LAYOUT) do-gds
+
 xbar-synth: $(XBAR_RESULTS)/1_synth.odb
 xbar-floorplan: $(XBAR_RESULTS)/2_floorplan.odb
 xbar-place: $(XBAR_RESULTS)/3_place.odb
+xbar-cts: $(XBAR_RESULTS)/4_cts.odb
+xbar-grt: $(XBAR_RESULTS)/5_1_grt.odb
+xbar-route: $(XBAR_RESULTS)/5_3_fillcell.odb
+xbar-eco: $(XBAR_RESULTS)/5_route.odb
+xbar-final: $(XBAR_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Global route and congestion map of the placed crossbar
@@ -75,14 +115,15 @@ xbar-congestion: $(XBAR_RESULTS)/3_place.odb
 # Checks and reports
 # ----------------------------------------------------------------------------
 
-# Slack, paths, area and Vt mix of a stage: STAGE=3_3_place_gp or 3_place,
-# MODE=func, shift or flow
+# Slack, paths, area and Vt mix of a stage: STAGE=3_place, 4_cts, 5_1_grt,
+# 5_route or 6_final (with its SPEF), MODE=func, shift or flow
 STAGE ?= 3_place
 MODE  ?= func
+XBAR_REPORT_SPEF = $(if $(filter 6_final,$(STAGE)),$(XBAR_RESULTS)/6_final.spef)
 xbar-timing: $(XBAR_RESULTS)/$(STAGE).odb
 	$(XBAR_ORFS) run RUN_SCRIPT=$(ROOT)/flow/xbar/report.tcl \
 	    RUN_LOG_NAME_STEM=report_$(STAGE)_$(MODE) REPORT_ODB=$(XBAR_RESULTS)/$(STAGE).odb \
-	    REPORT_SDC=$(ROOT)/flow/xbar/bsna_xbar.sdc REPORT_MODE=$(MODE)
+	    REPORT_SDC=$(ROOT)/flow/xbar/bsna_xbar.sdc REPORT_MODE=$(MODE) REPORT_SPEF=$(XBAR_REPORT_SPEF)
 
 # CI: the flow through global placement, then the constraint, supply and
 # floorplan checks; any failure stops the build.
@@ -92,3 +133,36 @@ xbar-ci: $(XBAR_RESULTS)/3_3_place_gp.odb
 	    RUN_LOG_NAME_STEM=ci_checks CI_ODB=$(XBAR_RESULTS)/3_3_place_gp.odb CI_SDC=$(XBAR_CI_SDC)
 	$(XBAR_ORFS) run RUN_SCRIPT=$(ROOT)/flow/xbar/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(XBAR_RESULTS)/3_3_place_gp.odb
+
+# Clock insertion and skew at the slow corner and clock-pin slew at the
+# typical one, on a stage's database: CLOCK_STAGE=4_cts, 5_1_grt or 6_final.
+# The final database is read with its extracted parasitics.
+CLOCK_STAGE ?= 6_final
+XBAR_CLOCK_SPEF = $(if $(filter 6_final,$(CLOCK_STAGE)),$(XBAR_RESULTS)/6_final.spef)
+.PHONY: xbar-clock
+xbar-clock: $(XBAR_RESULTS)/$(CLOCK_STAGE).odb
+	status=0; \
+	for corner in slow typical; do \
+	    $(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/clock_report.tcl \
+	        RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner CLOCK_CORNER=$$corner \
+	        CLOCK_ODB=$(XBAR_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SPEF=$(XBAR_CLOCK_SPEF) || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures and sign-off
+# ----------------------------------------------------------------------------
+
+# Layout of the routed crossbar and congestion of its global route, for doc/.
+.PHONY: xbar-images xbar-signoff
+xbar-images: $(XBAR_RESULTS)/6_final.odb $(XBAR_RESULTS)/5_1_grt.odb
+	QT_QPA_PLATFORM=offscreen $(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/images.tcl \
+	    RUN_LOG_NAME_STEM=image_route IMAGE_KIND=route IMAGE_ODB=$(XBAR_RESULTS)/6_final.odb \
+	    IMAGE_FILE=$(ROOT)/doc/images/xbar_route.png OR_ARGS=-gui
+	QT_QPA_PLATFORM=offscreen $(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/images.tcl \
+	    RUN_LOG_NAME_STEM=image_congestion IMAGE_KIND=congestion IMAGE_ODB=$(XBAR_RESULTS)/5_1_grt.odb \
+	    IMAGE_FILE=$(ROOT)/doc/images/xbar_congestion.png OR_ARGS=-gui
+
+# Whole sign-off run of the crossbar into build/signoff/bsna_xbar.
+xbar-signoff: $(XBAR_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/bsna_xbar.toml -j $(XBAR_THREADS)

@@ -34,3 +34,16 @@ all_01,bsna_xbar,9cbfc34,3_place,52.7,0.0,-0.6,,,2840,19376,specification budget
 all_01,bsna_top,9cbfc34,3_place,55.0,0.0,-0.6,,,2324,15480,worst +55.0 ps; 49.8% utilization with blocks; SLVT 3.3%; own cells 10237
 scan_01,all,5a53ece (placed databases),3_place,,,,,,,,scan shift: 60 chains 234 to 327 flops; 17194 flops each in one chain; cut SI seen to fail; four-state reset check passes; cut reset seen to fail
 checks_01,all,9d67bff (placed and CTS scratch data),4_cts,,,,,,,,own checks tried on scratch data: flat setup -553 ps and hold -349 ps; insertion 1029 ps derated; latency 9; SLVT 8.1/18.0/3.3%; channels 11.7 and 9.1 um
+xbar_04,bsna_xbar,7d3fdae + uncommitted xbar flow,4_1_cts,12.1,0.0,10.1,,,,,tree of LVT buffers with clock wires on M5; 3197 hold buffers; insertion 194 to 212 ps and skew 17.4 ps at SS without derate
+xbar_04,bsna_xbar,7d3fdae + uncommitted xbar flow,5_1_grt,8.1,0.0,5.3,0,,3158,23171,no overflow on M2-M6 (52.05% used); 49.7% utilization; SLVT 17.9%
+xbar_04,bsna_xbar,7d3fdae + uncommitted xbar flow,5_route,,,,,0,3158,23171,detailed route clean in 7 iterations (47 min on 4 threads)
+xbar_04,bsna_xbar,7d3fdae + uncommitted xbar flow,6_final (trial sign-off),2.3,0.0,7.7,,0,3158,23171,final netlist unreadable (scan buffer names); 8 scan_out ports unbuffered; 58 pins over the 320 ps slew limit
+xbar_05,bsna_xbar,df461fe + uncommitted xbar flow,5_1_grt,8.0,0.0,10.0,0,,3162,23186,no overflow (52.19% used); 1045 hold buffers at the tree and 62 at global route; SLVT 17.9%
+xbar_05,bsna_xbar,df461fe + uncommitted xbar flow,6_final (sign-off),5.5,0.0,7.5,,0,3162,23186,whole sign-off: every check passes but ir (0.82% VDD and 0.88% VSS against 0.8%); 49.7% utilization; skew 24.0 ps nominal
+top_05,bsna_top,7d3fdae + uncommitted top flow,3_place,-66.7,-297.0,-0.9,,,2342,15455,views state the planned 240 ps insertion on placed blocks; ideal clocks at the top; 49.8% utilization; SLVT 3.3%
+top_05,bsna_top,7d3fdae + uncommitted top flow,4_cts,-8.8,,-0.4,,,,,leaf balancing (1024 delay cells) and block trunks; flow estimate with M5 clock wires; crossbar 6_final view and slice placed view
+top_05,bsna_top,7d3fdae + uncommitted top flow,5_1_grt,-17.6,,-23.9,0,,,,global route 9.2% of M2 to M7 used; hold with HB delay cells first; slice placed view
+xbar_06,bsna_xbar,df461fe + uncommitted xbar flow,5_1_grt,-6.6,-6.6,9.1,0,,3154,23094,M6 pairs centred; 3180 hold buffers at the tree and 85 at global route; no overflow (51.30% used)
+xbar_06,bsna_xbar,df461fe + uncommitted xbar flow,5_3_fillcell,-4.6,,4.4,,0,,,extracted before the ECO round; nine input lanes miss setup
+xbar_06,bsna_xbar,df461fe + uncommitted xbar flow,6_final (sign-off after ECO with hold margin 10),-18.6,,2.5,,0,3167,23241,a hold buffer of the ECO placed 8 um from its lane; every other check passes; drop 0.56% VDD and 0.62% VSS
+xbar_06,bsna_xbar,df461fe + uncommitted xbar flow,6_final (sign-off),4.6,0.0,2.6,,0,3160,23143,SIGNOFF PASS; ECO with hold repaired only where it fails; 49.7% utilization; SLVT 18.1%; skew 21.5 ps nominal

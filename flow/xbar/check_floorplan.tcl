@@ -122,6 +122,34 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Scan inputs and ports reached from a net, through the port buffers of
+# the stitch and any buffers that repair put in.
+proc scan_loads {net} {
+    set flops {}
+    set ports {}
+    set nets  [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach bterm [$current getBTerms] {
+            lappend ports [$bterm getName]
+        }
+        foreach iterm [$current getITerms] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [string match SDFH* $master]} {
+                lappend flops $inst
+            } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return [list $flops $ports]
+}
+
 # Each chain is followed from its scan_in through SI and QN to scan_out.
 set chained 0
 for {set bit $port_base} {$bit < $port_base + $chain_count} {incr bit} {
@@ -129,22 +157,16 @@ for {set bit $port_base} {$bit < $port_base + $chain_count} {incr bit} {
     set length 0
     set end    ""
     while {$net ne "NULL" && $length <= $max_length + 1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set next [$iterm getInst]
-            }
+        lassign [scan_loads $net] next ports
+        if {"scan_out\[$bit\]" in $ports} {
+            set end "scan_out\[$bit\]"
+            break
         }
-        if {$next eq ""} {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$bit\]"} {
-                    set end [$bterm getName]
-                }
-            }
+        if {[llength $next] != 1} {
             break
         }
         incr length
-        set net [[$next findITerm QN] getNet]
+        set net [[[lindex $next 0] findITerm QN] getNet]
     }
     if {$end eq ""} {
         fail "chain $bit does not reach scan_out\[$bit\] ($length flops followed)"

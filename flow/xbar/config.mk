@@ -50,6 +50,9 @@ export MAX_ROUTING_LAYER  = M6
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 
-export SCAN_CHAINS     = 8
-export SCAN_PORT_BASE  = 0
-export SCAN_MAX_LENGTH = 350
+export SCAN_CHAINS       = 8
+export SCAN_PORT_BASE    = 0
+export SCAN_MAX_LENGTH   = 350
+
+# scan_in and scan_out get a buffer at the pin, like every switching port
+export SCAN_PORT_BUFFERS = 1

@@ -24,7 +24,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M6}
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
-add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 5.400
+# The five M6 pairs are centred on the 58.86 um core (7.8 um from each
+# edge). From 5.4 um they left 10.3 um at the north edge, where static drop
+# came to 0.88% against the block's 0.8%.
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 7.800
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,10 +1,12 @@
 # ============================================================================
 # report.tcl
-# Slack, paths, area and Vt mix of one placed database
+# Slack, paths, area and Vt mix of one stage database
 # ============================================================================
 
 # Run through ORFS's run target with REPORT_ODB, REPORT_SDC and REPORT_MODE
-# (func, shift or flow). Setup is read at the slow corner, hold at the fast.
+# (func, shift or flow), and optionally REPORT_SPEF. Setup is read at the
+# slow corner, hold at the fast. Parasitics come from the SPEF, else from
+# the global routes where the database has them, else from placement.
 
 set odb  $::env(REPORT_ODB)
 set sdc  $::env(REPORT_SDC)
@@ -26,8 +28,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$mode ne "flow"} {
     set ::env(SIGNOFF_MODE) $mode
 }
+# From the tree on, the clock is propagated and the budgets follow it.
+if {[regexp {^[4-6]_} [file tail $odb]]} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(REPORT_SPEF)
+    }
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Timing
@@ -62,6 +76,8 @@ set used  0.0
 set logic 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # fill cells count in no figure
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu2}]
     set used [expr {$used + $area}]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue

@@ -1,0 +1,31 @@
+name,figure,value
+bsna_slice,bench_aligned_gbps,1151.9
+bsna_slice,bench_cycles,2649
+bsna_slice,bench_latency_cycles,9
+bsna_slice,cell_area_um2,3053.61
+bsna_slice,core_area_um2,9617.38
+bsna_slice,die_area_um2,9867
+bsna_slice,excepted_endpoints,0
+bsna_slice,exceptions,4
+bsna_slice,hold_slack_ns,-0.041304
+bsna_slice,period_ns,0.889
+bsna_slice,power_mw,20.3464
+bsna_slice,setup_slack_ns,-4.4e-05
+bsna_slice,synth_cells,19613
+bsna_slice,timed_endpoints,13054
+bsna_slice,wire_length_um,137537
+bsna_xbar,bench_aligned_gbps,1151.9
+bsna_xbar,bench_cycles,2649
+bsna_xbar,bench_latency_cycles,9
+bsna_xbar,cell_area_um2,3159.85
+bsna_xbar,core_area_um2,6410.91
+bsna_xbar,die_area_um2,6600
+bsna_xbar,excepted_endpoints,0
+bsna_xbar,exceptions,4
+bsna_xbar,hold_slack_ns,0.002575
+bsna_xbar,period_ns,0.889
+bsna_xbar,power_mw,8.95287
+bsna_xbar,setup_slack_ns,0.004636
+bsna_xbar,synth_cells,18162
+bsna_xbar,timed_endpoints,11446
+bsna_xbar,wire_length_um,259929
