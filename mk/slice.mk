@@ -16,9 +16,11 @@ SLICE_STAMPS    := $(SLICE_BUILD)/stamps
 SLICE_FLOORPLAN := $(SLICE_BUILD)/floorplan
 SLICE_ORFS       = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD)
 SLICE_LAYOUT     = $(ORFS_LAYOUT) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD)
+
 SLICE_PLACED_ODB = $(SLICE_RESULTS)/3_place.odb
 
-.PHONY: slice-floorplan-files slice-synth slice-floorplan slice-place slice-ci slice-timing
+.PHONY: slice-floorplan-files slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route \
+        slice-eco slice-final slice-ci slice-timing
 
 # ----------------------------------------------------------------------------
 # Stage inputs, relative to the checkout
@@ -30,6 +32,13 @@ SLICE_FPLAN_IN   = $(SLICE_SETTINGS) flow/floorplan/floorplan.py flow/floorplan/
                    flow/slice/pins.tcl flow/slice/macros.tcl flow/slice/pdn.tcl flow/slice/pdn_check.tcl \
                    flow/common/scan_swap.tcl
 SLICE_PLACE_IN   = $(SLICE_SETTINGS) flow/common/scan_stitch.tcl
+SLICE_LATE       = $(SLICE_SETTINGS) flow/slice/post_place.mk
+SLICE_CTS_IN     = $(SLICE_LATE) flow/slice/bsna_slice.sdc flow/common/clock_detach.tcl \
+                   flow/common/clock_attach.tcl flow/common/scan_restitch.tcl flow/common/post_cts.tcl
+SLICE_GRT_IN     = $(SLICE_LATE)
+SLICE_ROUTE_IN   = $(SLICE_LATE)
+SLICE_ECO_IN     = $(SLICE_LATE) flow/slice/bsna_slice.sdc flow/common/eco.tcl
+SLICE_FINAL_IN   = $(SLICE_LATE)
 
 $(SLICE_STAMPS)/%.sha: FORCE
 	@$(STAMP) $@ $(SLICE_$(shell echo $* | tr a-z A-Z)_IN)
@@ -60,9 +69,34 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAM
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE_LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts.sha
+	$(SLICE_LAYOUT) do-4_1_cts do-4_cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/grt.sha
+	$(SLICE_LAYOUT) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.sha
+	$(SLICE_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The ECO stage takes the place of the flow's fill step, which only copies
+# the routed database on this platform: it repairs what the extracted
+# timing still misses and writes 6_1_fill.odb for the final report.
+$(SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/eco.sha
+	$(SLICE_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_ODB=$(SLICE_RESULTS)/5_route.odb ECO_OUT=$@
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_STAMPS)/final.sha
+	$(SLICE_LAYOUT) do-6_final.sdc do-6_report elapsed
+	$(SLICE_LAYOUT) do-gds
+
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-eco: $(SLICE_RESULTS)/6_1_fill.odb
+slice-final: $(SLICE_RESULTS)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Checks and reports
@@ -82,3 +116,18 @@ slice-ci: $(SLICE_RESULTS)/3_3_place_gp.odb
 	    RUN_LOG_NAME_STEM=ci_checks CI_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb CI_SDC=$(CI_SDC)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb
+
+# ----------------------------------------------------------------------------
+# Picture and sign-off
+# ----------------------------------------------------------------------------
+
+# Layout of the routed slice, for doc/images
+.PHONY: slice-image slice-signoff
+slice-image: $(SLICE_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/layout_image.tcl \
+	    RUN_LOG_NAME_STEM=layout_image IMAGE_ODB=$(SLICE_RESULTS)/6_final.odb \
+	    IMAGE_FILE=$(ROOT)/doc/images/slice_route.png IMAGE_WIDTH=900 OR_ARGS=-gui
+
+# Whole sign-off run of the slice into build/signoff/bsna_slice
+slice-signoff: $(SLICE_RESULTS)/6_final.odb
+	$(SIGNOFF) run signoff/bsna_slice.toml -j $(THREADS)

@@ -29,4 +29,6 @@ gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 gui::set_heatmap Placement ShowLegend 1
-save_image -area $area -width 1200 $::env(IMAGE_FILE)
+# IMAGE_WIDTH in pixels, 1200 unless given
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -area $area -width $width $::env(IMAGE_FILE)

@@ -3,20 +3,50 @@
 # Port budgets on the built tree, then timing repair
 # ============================================================================
 
-# Sourced as POST_CTS_TCL with SKIP_CTS_REPAIR_TIMING set. The level's SDC
-# is read again once the tree exists, so at_mean_arrival gives the port
-# delays a reference pin at the mean register arrival. ORFS unsets SDC_FILE
-# by this stage, so the path comes as BSNA_SDC_FILE.
+# Sourced as POST_CTS_TCL with SKIP_CTS_REPAIR_TIMING set. ORFS unsets
+# SDC_FILE by this stage, so the level's SDC comes as BSNA_SDC_FILE. It is
+# read once the tree is complete, the branches of clock_trim.tcl and
+# clock_attach.tcl included, so that at_mean_arrival gives the port delays
+# the register nearest the mean of the final tree. OpenSTA can't replace a
+# port delay that has a reference pin, so the SDC is read only once here.
+
+set post_cts_dir [file dirname [info script]]
 
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# branches at the clock root
+if {[env_var_equals CTS_TRIM 1]} {
+    source $post_cts_dir/clock_trim.tcl
+}
+
+# clock branches taken off by clock_detach.tcl
+source $post_cts_dir/clock_attach.tcl
+
+# chains in clock-leaf order, before hold repair sees them
+if {[env_var_equals SCAN_RESTITCH 1]} {
+    source $post_cts_dir/scan_restitch.tcl
+}
+
 read_sdc $::env(BSNA_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold is repaired first with the delay cells of CTS_HOLD_CELLS, which the
+# platform bars, and then with its own buffers for what is left. One HB4
+# gives about 40 ps at the fast corner for 1.4 times the area of a BUFx2,
+# which gives 12. Paths whose setup slack can't take a delay cell stay for
+# the second pass.
+if {[env_var_exists_and_non_empty CTS_HOLD_CELLS]} {
+    set hold_cells [get_lib_cells $::env(CTS_HOLD_CELLS)]
+    unset_dont_use $hold_cells
+    repair_timing_helper -hold
+    set_dont_use $hold_cells
+}
+repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
-# SRAM clock pins stay on the tree built here for now; moving them from the
-# macro tree to the register tree is a step of its own after this one.

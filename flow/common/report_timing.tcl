@@ -40,8 +40,12 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
+    # fill cells take no part in utilization
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
-    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         continue
     }
     incr cells

@@ -57,3 +57,11 @@ export SCAN_CHAINS           = 10
 export SCAN_PORT_BASE        = 0
 export SCAN_MAX_LENGTH       = 350
 export SCAN_PORT_BUFFERS     = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+# Kept in a file of their own, so that a change there reruns the flow from
+# the clock tree on, not from synthesis.
+include $(SLICE_FLOW)/post_place.mk

@@ -1,0 +1,47 @@
+# ============================================================================
+# post_place.mk
+# Slice settings from the clock tree to the final database
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL           = $(FLOW_COMMON)/clock_detach.tcl
+
+# Leaf clusters of at most 12 registers within 20 um, and a buffer every
+# 20 um of trunk. With the stock clusters the leaf nets ran to 100 um, and
+# their wire, which does not speed up at the fast corner, put the plain
+# registers 30 ps after the gated ones there.
+export CTS_CLUSTER_DIAMETER  = 20
+export CTS_CLUSTER_SIZE      = 12
+export CTS_BUF_DISTANCE      = 20
+
+# Clock wires keep the platform's estimate. Estimated as M5 they came out
+# about 20 ps faster on the spread register tree than the global route
+# gave, and clock_trim.tcl then left the port registers that much late.
+
+# The SRAMs' clock gates come off before the tree and join the register
+# tree after it, aiming 60 ps ahead of the register mean, since the SRAM
+# inputs come straight from flops. The other clock gates stay on the tree:
+# hung on it afterwards, a gate with its 29 to 64 flops took 60 to 80 ps,
+# twice a leaf buffer, and overloaded the upper nets.
+export CTS_DETACH_GATES      = 0
+export CTS_DETACH_MASTERS    = fakeregfile_*
+export CTS_MACRO_LEAD        = 60
+export CTS_ATTACH_RADIUS     = 80
+export CTS_GATE_MASTER       = ICGx5_ASAP7_75t_L
+
+# The plain registers, the port registers among them, came out 10 to 15 ps
+# after the gated ones. The root buffers of the two branches at the clock
+# port are sized until the port registers meet the register mean.
+export CTS_TRIM              = 1
+export CTS_TRIM_IGNORE       = scan_en test_mode
+export CTS_TRIM_MASTERS      = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                               BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+
+# hold repair with the HB delay cells first, then with buffers
+export CTS_HOLD_CELLS        = HB*xp67_ASAP7_75t_*
+
+# neighbours in a chain on one clock leaf
+export SCAN_RESTITCH         = 1
