@@ -1,6 +1,6 @@
 # ============================================================================
 # top.mk
-# Top: block views, synthesis, floorplan and placement
+# Top: block views, synthesis, layout stages and pictures
 # ============================================================================
 
 ifeq ($(origin ORFS),undefined)
@@ -11,14 +11,19 @@ include $(ROOT)/flow/top/rtl.mk
 TOP_BUILD       := $(BUILD)/top
 TOP_CONFIG      := $(ROOT)/flow/top/config.mk
 TOP_RESULTS     := $(TOP_BUILD)/results/asap7/bsna_top/base
+TOP_LOGS        := $(TOP_BUILD)/logs/asap7/bsna_top/base
 TOP_STAMPS      := $(TOP_BUILD)/stamps
 TOP_FLOORPLAN   := $(TOP_BUILD)/floorplan
 TOP_SYNTH_V     := $(TOP_RESULTS)/1_2_yosys.v
 TOP_VIEWS       := $(TOP_BUILD)/views
 TOP_THREADS     ?= $(THREADS)
 TOP_ORFS         = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)
+TOP_PLACE        = $(ORFS_LAYOUT) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)
+TOP_LAYOUT       = $(ORFS_LAYOUT) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(ROOT)/flow/top/layout.mk \
+                   WORK_HOME=$(TOP_BUILD)
 
-.PHONY: top-floorplan-files top-abstracts top-synth top-floorplan top-place top-timing
+.PHONY: top-floorplan-files top-abstracts top-synth top-floorplan top-place top-cts top-grt \
+        top-route top-final top-eco top-timing top-congestion top-images
 
 # ----------------------------------------------------------------------------
 # Stage inputs, relative to the checkout
@@ -32,6 +37,16 @@ TOP_FPLAN_IN    = $(TOP_SETTINGS) flow/floorplan/floorplan.py flow/floorplan/geo
                   flow/common/scan_swap.tcl
 TOP_PLACE_IN    = $(TOP_SETTINGS) flow/common/scan_stitch.tcl flow/top/post_global_place.tcl \
                   flow/top/release_regions.tcl
+TOP_LAYOUT_IN   = $(TOP_SETTINGS) flow/top/layout.mk
+TOP_CTS_IN      = $(TOP_LAYOUT_IN) flow/top/bsna_top.sdc flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+                  flow/top/block_trunks.tcl flow/top/leaf_balance.tcl flow/top/clock_edit.tcl \
+                  $(TOP_VIEW_LIBS)
+TOP_GRT_IN      = $(TOP_LAYOUT_IN) flow/top/post_global_route.tcl
+TOP_ROUTE_IN    = $(TOP_LAYOUT_IN)
+TOP_FINAL_IN    = $(TOP_LAYOUT_IN) flow/top/pre_final_report.tcl \
+                  $(wildcard build/slice/results/asap7/bsna_slice/base/6_final.gds \
+                             build/xbar/results/asap7/bsna_xbar/base/6_final.gds)
+TOP_ECO_IN      = $(TOP_LAYOUT_IN) flow/top/eco.tcl flow/top/bsna_top.sdc
 
 $(TOP_STAMPS)/%.sha: FORCE
 	@$(STAMP) $@ $(TOP_$(shell echo $* | tr a-z A-Z)_IN)
@@ -49,47 +64,102 @@ top-floorplan-files: $(TOP_FLOORPLAN)/floorplan.mk
 # Block views
 # ----------------------------------------------------------------------------
 
-# Each block's Liberty views and abstract come from its database at
-# VIEW_STAGE, one corner a session. 3_place lets the top start before the
-# blocks are routed; the hand-off uses 6_final.
-VIEW_STAGE      ?= 3_place
-VIEW_ODB_bsna_slice = $(BUILD)/slice/results/asap7/bsna_slice/base/$(VIEW_STAGE).odb
-VIEW_ODB_bsna_xbar  = $(BUILD)/xbar/results/asap7/bsna_xbar/base/$(VIEW_STAGE).odb
+# Each block's Liberty views (one corner a session), abstract and netlist
+# come from its routed database once that exists, else from its placed one,
+# so that the top can be built before the blocks are routed. The views
+# follow the database's content through a stamp. The blocks' own make
+# targets are never named here, so a top build never reruns a block.
+TOP_BLOCK_RESULTS_bsna_slice = build/slice/results/asap7/bsna_slice/base
+TOP_BLOCK_RESULTS_bsna_xbar  = build/xbar/results/asap7/bsna_xbar/base
+VIEW_ODB = $(firstword $(wildcard $(TOP_BLOCK_RESULTS_$(1))/6_final.odb) \
+                       $(TOP_BLOCK_RESULTS_$(1))/3_place.odb)
+VIEW_IN  = $(call VIEW_ODB,$(1)) $(wildcard $(basename $(call VIEW_ODB,$(1))).spef) \
+           flow/top/write_views.tcl
+
+TOP_VIEW_LIBS = $(foreach block,bsna_slice bsna_xbar,\
+                    $(foreach corner,slow fast typical,build/top/views/$(block)_$(corner).lib) \
+                    build/top/views/$(block)_slow_insertion.tcl)
+
+$(TOP_STAMPS)/view_%.sha: FORCE
+	@$(STAMP) $@ $(call VIEW_IN,$*)
 
 VIEW_WRITE = for corner in slow fast typical; do \
                  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/write_views.tcl \
                      RUN_LOG_NAME_STEM=views_$(1)_$$corner VIEW_DESIGN=$(1) VIEW_CORNER=$$corner \
-                     VIEW_ODB=$(2) VIEW_DIR=$(TOP_VIEWS) || exit 1; \
+                     VIEW_ODB=$(ROOT)/$(call VIEW_ODB,$(1)) VIEW_DIR=$(TOP_VIEWS) || exit 1; \
              done
 
-$(TOP_VIEWS)/bsna_slice.lef: $(VIEW_ODB_bsna_slice) $(TOP_FLOORPLAN)/floorplan.mk flow/top/write_views.tcl
-	$(call VIEW_WRITE,bsna_slice,$(VIEW_ODB_bsna_slice))
+$(TOP_VIEWS)/bsna_slice.lef: $(TOP_STAMPS)/view_bsna_slice.sha | $(TOP_FLOORPLAN)/floorplan.mk
+	$(call VIEW_WRITE,bsna_slice)
 
-$(TOP_VIEWS)/bsna_xbar.lef: $(VIEW_ODB_bsna_xbar) $(TOP_FLOORPLAN)/floorplan.mk flow/top/write_views.tcl
-	$(call VIEW_WRITE,bsna_xbar,$(VIEW_ODB_bsna_xbar))
+$(TOP_VIEWS)/bsna_xbar.lef: $(TOP_STAMPS)/view_bsna_xbar.sha | $(TOP_FLOORPLAN)/floorplan.mk
+	$(call VIEW_WRITE,bsna_xbar)
 
 top-abstracts: $(TOP_VIEWS)/bsna_slice.lef $(TOP_VIEWS)/bsna_xbar.lef
 
 # ----------------------------------------------------------------------------
-# Stages
+# Synthesis to placement
 # ----------------------------------------------------------------------------
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha $(TOP_FLOORPLAN)/floorplan.mk \
-                            $(TOP_VIEWS)/bsna_slice.lef $(TOP_VIEWS)/bsna_xbar.lef
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+# Synthesis reads the blocks' views as black boxes and needs only their
+# pins. The abstracts enter the database at 1_synth, so a changed abstract
+# reruns the top from there, and changed Liberty alone from the tree.
+TOP_ABSTRACTS    = $(TOP_VIEWS)/bsna_slice.lef $(TOP_VIEWS)/bsna_xbar.lef
+TOP_LEF_IN       = $(patsubst $(ROOT)/%,%,$(TOP_ABSTRACTS))
 
+$(TOP_STAMPS)/lef.sha: FORCE | $(TOP_ABSTRACTS)
+	@$(STAMP) $@ $(TOP_LEF_IN)
+
+$(TOP_SYNTH_V): $(TOP_STAMPS)/synth.sha $(TOP_FLOORPLAN)/floorplan.mk | $(TOP_ABSTRACTS)
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_V) $(TOP_STAMPS)/lef.sha
+	$(TOP_ORFS) do-1_synth
+
+# From the floorplan on, the scan flops are in and may be sized.
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/fplan.sha
-	$(TOP_ORFS) do-floorplan
+	$(TOP_PLACE) do-floorplan
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha
-	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_PLACE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
-	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TOP_PLACE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree to GDS
+# ----------------------------------------------------------------------------
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
+	$(TOP_LAYOUT) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sha
+	$(TOP_LAYOUT) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
+	$(TOP_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The blocks' GDS are merged where the top's cells are streamed.
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
+	$(TOP_LAYOUT) do-finish
+	$(TOP_LAYOUT) do-gds
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+
+# Last violations are repaired on the routed database and the final stage
+# runs again from the repaired one (flow/top/eco.tcl).
+top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.sha
+	$(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	    BSNA_SDC_FILE=$(ROOT)/flow/top/bsna_top.sdc
+	$(TOP_LAYOUT) do-finish
+	$(TOP_LAYOUT) do-gds
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -105,8 +175,21 @@ top-timing: $(TOP_RESULTS)/$(STAGE).odb
 	    REPORT_SDC=$(ROOT)/flow/top/bsna_top.sdc REPORT_MODE=$(MODE)
 
 # ----------------------------------------------------------------------------
-# Layout picture for the README
+# Pictures
 # ----------------------------------------------------------------------------
+
+# Congestion of the global route, and the routed layout
+top-congestion: $(TOP_RESULTS)/4_cts.odb
+	QT_QPA_PLATFORM=offscreen $(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/top/images.tcl \
+	    RUN_LOG_NAME_STEM=image_congestion IMAGE_KIND=congestion \
+	    IMAGE_ODB=$(TOP_RESULTS)/4_cts.odb IMAGE_FILE=$(ROOT)/doc/images/top_congestion.png \
+	    OR_ARGS=-gui
+
+top-images: top-congestion $(TOP_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/top/images.tcl \
+	    RUN_LOG_NAME_STEM=image_route IMAGE_KIND=route \
+	    IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_FILE=$(ROOT)/doc/images/top_route.png \
+	    OR_ARGS=-gui
 
 .PHONY: layout-image
 layout-image: $(TOP_RESULTS)/3_place.odb

@@ -89,6 +89,57 @@ modes     = ["shift"]
 output_ns = [0.0, 0.360]
 
 # ----------------------------------------------------------------------------
+# Crossings between clk and ring_clk, and the asynchronous resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous main reset, released through the two-flop synchronizer u_reset.u_main_sync in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous ring reset, released through u_reset.u_ring_sync in the ring_clk domain and u_reset.u_ring_main_sync in the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.apply_req"]
+reason = "apply request from the ring node, taken into the clk domain by u_config_cdc.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.counter_req"]
+reason = "counter request from the ring node, taken into the clk domain by u_counter_cdc.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.apply_ack"]
+reason = "apply acknowledge, taken back into the ring_clk domain by u_ring_node.u_apply_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_counter_cdc.counter_ack"]
+reason = "counter acknowledge, taken back into the ring_clk domain by u_ring_node.u_counter_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.hold_depth", "u_ring_node.hold_enable", "u_ring_node.hold_map"]
+reason = "held configuration, loaded before apply_req rises and kept until the acknowledge falls; the clk domain copies it through u_config_cdc.u_copy_gate, whose enable follows u_config_cdc.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.counter_lane", "u_ring_node.counter_id", "u_ring_node.counter_clear"]
+reason = "counter command, loaded before counter_req rises and kept until the acknowledge falls; the clk domain takes it only on issue, which follows u_counter_cdc.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counter_cdc.counter_answer"]
+reason = "counter answer, held from before counter_ack rises until the ring's request falls; the ring_clk domain takes it through u_ring_node.u_counter_data_gate, whose enable follows u_ring_node.u_counter_ack_sync"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

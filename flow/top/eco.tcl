@@ -1,0 +1,97 @@
+# ============================================================================
+# eco.tcl
+# Repair of the last violations on the routed top
+# ============================================================================
+
+# Run through ORFS's run target by 'make top-eco'. Reads 6_final.odb, times
+# it with extracted parasitics at both corners, repairs setup and hold,
+# routes the changed nets again and writes 6_1_fill.odb, from which the
+# final report and the GDS are made once more. Unchanged cells are locked
+# while the new and resized ones are legalized.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(BSNA_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# sign-off's own extraction when a whole run has left it, else the kit's
+define_process_corner -ext_model_index 0 X
+set signoff_spef $::env(BSNA_ROOT)/build/signoff/bsna_top/parasitics
+if {[file exists $signoff_spef/slow.spef] && [file exists $signoff_spef/fast.spef]} {
+    read_spef -corner slow $signoff_spef/slow.spef
+    read_spef -corner fast $signoff_spef/fast.spef
+} else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+report_worst_slack -max
+report_worst_slack -min
+set setup_before [sta::worst_slack_cmd max]
+set hold_before  [sta::worst_slack_cmd min]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_timing_helper
+
+# Only new and resized cells move in legalization.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed]} {
+        continue
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+utl::info FLW 9901 "eco: [llength $changed] cells added or resized"
+
+# The router keeps the wires of untouched nets, so those of nets whose
+# pins changed or moved are removed first.
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+utl::info FLW 9902 [format "eco: setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+    [sta::time_sta_ui $setup_before] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui $hold_before] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
