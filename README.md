@@ -11,38 +11,52 @@ OpenROAD-flow-scripts as three levels: the aligner slice (`bsna_slice`,
 placed four times, 8 SRAMs each), the crossbar (`bsna_xbar`) and the top
 (`bsna_top`).
 
-![Top level after placement](doc/images/top_place.png)
+![Routed crossbar](doc/images/xbar_route.png)
 
-*The placed top level (four slices along the north edge, the crossbar below
-them), from the run named in the table below.*
+*The routed crossbar (`bsna_xbar`), from the whole sign-off run of
+runs/xbar_06_grid_eco.rst. The placed top level is in
+doc/images/top_place.png and the routed slice in doc/images/slice_route.png.*
 
 ## Status
 
-This release takes every level through placement on the designed
-floorplan. It is **not signed off**: clock tree, routing, extraction and the
-layout checks have not been run yet, and the open items stand in
-`signoff/pending`. The figures below come from the RTL and flow of commit 9cbfc34, and the
-run named in each row (records in `runs/`). Later commits change only the
-testbench, the sign-off configuration and the documents.
+This release takes every level into the clock tree and routing. It is **not
+signed off** as a whole: only the crossbar passes its whole sign-off run.
+The open items stand in `signoff/pending`, each with its figure.
+
+- Crossbar: routed to GDS, `signoff run signoff/bsna_xbar.toml` gives
+  SIGNOFF PASS on the flow of commit 57e2c02 (runs/xbar_06_grid_eco.rst).
+- Slice: routed to GDS with the SRAM clock branches on the register tree.
+  Its first whole sign-off run, on the flow committed as a75f060 while its
+  ECO stage was still being changed, fails on router and DRC markers left
+  by the ECO's incremental route, hold at the scan and reset inputs, static
+  drop on VSS and utilization (runs/slice_10_clock_tree.rst).
+- Top: clock tree with trunks balanced to each partition's insertion, and
+  global route with no overflow, on trial views of the slice
+  (runs/top_05_clock_tree.rst). Not yet routed on the routed partitions'
+  views, so it has no whole sign-off run and no flat timing yet.
+- RTL is frozen at commit 9d67bff (specification, section 10.5).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | worst setup slack at placement +19.4 ps slice, +52.7 ps crossbar, +55.0 ps top (ideal clocks) | runs/all_01_tag38.rst |
-| Hold, FF | met | -9.5 ps slice, -0.6 ps crossbar and top, before hold repair | runs/all_01_tag38.rst |
-| Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | `signoff --only bench`, bsna_top |
-| Latency, every lane and route | at most 12 cycles, fixed | 9 cycles on every lane and route (`FIGURE latency_cycles`) | `signoff --only bench`, bsna_top |
-| Slice size | about 18,000 cells | 18,016 at TAG_WIDTH 38 | runs/slice_09_window_select.rst |
+| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | crossbar +4.6 ps setup (routed, extracted); slice -0.04 ps (routed, extracted); top -17.6 ps at global route on the slice's placed view | runs/xbar_06, runs/slice_10, runs/top_05 |
+| Hold, FF | met | crossbar +2.6 ps; slice -41.3 ps (`scan_in[0]` to a chain head) | runs/xbar_06, runs/slice_10 |
+| Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | `signoff --only bench`, bsna_top, commit 0998cc7 |
+| Latency, every lane and route | at most 12 cycles, fixed | 9 cycles on every lane and route (`FIGURE latency_cycles`) | `signoff --only bench`, bsna_top, commit 0998cc7 |
+| Slice size | about 18,000 cells | 18,145 (restart rule in) | whole sign-off run of the slice, runs/slice_10 |
 | Crossbar size | about 24,000 cells | 15,280 | runs/xbar_01_place.rst |
 | Top's own logic | about 9,000 cells | 10,237 | runs/all_01_tag38.rst |
-| Utilization | slice 54%, crossbar 50% (final) | 52.2% and 44.7% at placement | runs/all_01_tag38.rst |
-| SLVT share | at most 28% of cells per level | 7.6% slice, 21.3% crossbar, 3.3% top | runs/all_01_tag38.rst |
-| Scan chains | at most 350 flops | longest 276 slice, 293 crossbar, 327 top | runs/all_01_tag38.rst |
-| Crossbar congestion | no overflow | 0 overflow on M2 to M6 at global route | runs/xbar_02_congestion.rst |
-| Channels between partitions | at most 12 um | 12 um or less by the floorplan (blocks snapped to the site grid) | runs/top_04_place.rst |
-| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | top: 99.56% lines, 99.45% branches; mutants (all, control) 29/30 and 20/20 slice, 30/30 and 20/20 crossbar (with its own bench), 30/30 and 19/20 top | `signoff --only coverage` and the CI run of commit 75cf831 |
-| Clock insertion and skew | at most 590 ps and 100 ps | not measured: no clock tree yet | open |
-| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | not measured: not routed | open |
-| Flat sign-off in every mode and corner | SIGNOFF PASS | not run: the flow stops at placement | open |
+| Utilization (routed) | slice 54%, crossbar 50% | slice 55.6% (miss), crossbar 49.7% | runs/slice_10, runs/xbar_06 |
+| SLVT share | at most 28% of cells per level | crossbar 18.1% routed; slice 8.1% and top 3.3% before routing | runs/xbar_06, runs/checks_01 |
+| Scan chains | at most 350 flops, all reach the top ports | 60 chains of 234 to 327 flops flushed from `scan_in[59:0]` to `scan_out[59:0]` on the placed netlists (`make scan-sim`) | runs/scan_01_placed.rst |
+| Reset state | no control output unknown | none unknown after minimum-length resets (`make four-state`) | runs/scan_01_placed.rst |
+| Crossbar congestion | no overflow | 0 overflow, 51.3% used at global route | runs/xbar_06 |
+| Top congestion | no overflow | 0 overflow at global route on trial views | runs/top_05 |
+| Channels between partitions | at most 12 um | 11.7 um between slices, 9.1 um slice row to crossbar | runs/checks_01 |
+| Clock insertion | at most 590 ps derated | crossbar 186 ps and slice 244 ps inside the partition; flat figure not measured | sign-off runs of runs/xbar_06 and runs/slice_10 |
+| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | crossbar 21.5 ps (miss by 1.5 ps); slice about 90 ps spread at global route (miss); flat figure not measured | runs/xbar_06, runs/slice_10 |
+| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | crossbar 0.56% VDD, 0.62% VSS; slice 0.90% VSS (miss) | runs/xbar_06, runs/slice_10 |
+| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | top: 99.6% lines, 99.4% branches; mutants (all, control) 30/30 and 19/20 top, crossbar 20/20 with its own bench | `signoff --only coverage,mutants`, commit 0998cc7 |
+| Flat sign-off in every mode and corner | SIGNOFF PASS | not run: the top is not routed on routed views | open |
 
 ## Using the repository
 
@@ -53,11 +67,15 @@ needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, `signoff --only lock,design,bench,mutants` on every level, the slice flow through global placement with its constraint, macro, supply and floorplan checks, and `signoff --early` on every level |
+| `make ci` | the test command that `.ci/run` calls: model tests, the four-state reset check, `signoff --only lock,design,bench,coverage,mutants` on every level, the slice flow through global placement with its constraint, macro, supply and floorplan checks, and `signoff --early` on every level |
 | `make sim` | the 12 testbench runs in Verilator |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make model-test` | the Python reference model's scenarios |
-| `make slice-place`, `make xbar-place`, `make top-place` | each level through placement |
+| `make slice-final`, `make xbar-final`, `make top-final` | each level to GDS, stage by stage (`-cts`, `-grt`, `-route`, `-eco` targets too) |
+| `make signoff` | every level to GDS, `signoff run` whole on each, then the project's own checks and the hand-off views |
+| `make handoff` | GDS, LEF, Liberty (slow, fast, typical), netlist, SPEF and SDC of each level in `build/handoff` |
+| `make scan-sim`, `make four-state` | scan shift through every chain on the final netlists; the four-state reset check |
+| `make flat-timing`, `make clock-report`, `make level-report` | flat timing of all levels with each instance's SPEF; insertion, skew and clock slew; SLVT share, utilization, channels and latency |
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
@@ -70,7 +88,7 @@ threads.
   their derivation.
 - `doc/interface.rst`: ports, pipeline, registers and resets, complete
   enough to verify from.
-- `doc/design_review.rst`: the review findings R1 to R14 and what covers
+- `doc/design_review.rst`: the review findings R1 to R18 and what covers
   each.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that
