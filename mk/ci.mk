@@ -23,7 +23,9 @@ signoff-fast:
 # Constraints on the placed slice and the synthesized crossbar and top
 # ----------------------------------------------------------------------------
 
-signoff-early: slice-place xbar-synth top-synth
+# The top's synthesis reads the partitions' views, which come from their
+# placed databases in a clean checkout, so the crossbar is placed first.
+signoff-early: slice-place xbar-place top-synth
 	$(SIGNOFF) run signoff/bsna_slice.toml -j $(THREADS) --early $(SLICE_PLACED_ODB) \
 	  --out $(BUILD)/signoff/bsna_slice.early
 	$(SIGNOFF) run signoff/bsna_xbar.toml -j $(THREADS) --early $(XBAR_SYNTH_V) \
