@@ -47,3 +47,11 @@ xbar_06,bsna_xbar,df461fe + uncommitted xbar flow,5_1_grt,-6.6,-6.6,9.1,0,,3154,
 xbar_06,bsna_xbar,df461fe + uncommitted xbar flow,5_3_fillcell,-4.6,,4.4,,0,,,extracted before the ECO round; nine input lanes miss setup
 xbar_06,bsna_xbar,df461fe + uncommitted xbar flow,6_final (sign-off after ECO with hold margin 10),-18.6,,2.5,,0,3167,23241,a hold buffer of the ECO placed 8 um from its lane; every other check passes; drop 0.56% VDD and 0.62% VSS
 xbar_06,bsna_xbar,df461fe + uncommitted xbar flow,6_final (sign-off),4.6,0.0,2.6,,0,3160,23143,SIGNOFF PASS; ECO with hold repaired only where it fails; 49.7% utilization; SLVT 18.1%; skew 21.5 ps nominal
+slice_10,bsna_slice,9d67bff + uncommitted slice flow,4_1_cts (stock clusters and BUFx2 hold),,,-17.4,,,,,SRAM gates on the register tree; port registers +12 ps SS and +13 ps FF from the mean; hold repair +3.7% area
+slice_10,bsna_slice,9d67bff + uncommitted slice flow,4_1_cts (clusters 12/20 um with trim and HB cells),,,-31.0,,,,,port registers -3.6 ps SS and +3.5 ps FF from the mean; hold repair +1.6% area
+slice_10,bsna_slice,9d67bff + uncommitted slice flow,5_1_grt,-15.2,,-43.4,0,,3100,22347,kept tree: trunk buffers every 20 um and the platform wire estimate; 55.6% utilization; 4074 buffers and ties
+slice_11,bsna_slice,9d67bff + uncommitted slice flow,5_route (sign-off on a copy),-8.5,,-42.8,0,0,3054,22350,every check but slack and ir passes; drop 0.899% VSS
+slice_11,bsna_slice,9d67bff + uncommitted slice flow,6_final (ECO writing after extraction),-0.04,,-41.3,0,10885,3054,22350,extraction dropped the router's patches; 8189 Min_Area markers on M2
+slice_11,bsna_slice,9d67bff + uncommitted slice flow,6_final (sign-off),-0.04,,-41.3,0,0,3054,22350,SIGNOFF OPEN (slack and ir pending); 55.6% utilization; latency 244 ps SS derated; skew 67 ps; drop 0.896% VSS; 20.3 mW
+top_06,bsna_top,0998cc7 + uncommitted top flow,4_cts,11.9,,4.1,,,,,partitions' 6_final views; 918 leaf delay cells; trunks 300 to 356 ps; 5443 hold cells (HB first)
+top_06,bsna_top,0998cc7 + uncommitted top flow,5_1_grt,0.5,,-5.0,0,,,,9.1% of M2 to M7 used; 822 hold cells at global route

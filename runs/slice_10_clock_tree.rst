@@ -114,10 +114,12 @@ Buffers and ties                                4,074
 4. Not met
 ==========
 
-The mean insertion of 285 ps (slow, derated, global route) is over the
-252 ps derated share of a partition, and the spread of about 90 ps is over
-the 20 ps of nominal skew. A few registers sit on leaves far from their
-branch buffer: ``rst_q`` (+42 ps at the slow corner) and the heads of chains
-0 and 9 (``aln_`` registers), whose hold from ``scan_in`` and ``rst_n``
-can't be met within the 700 ps input budget. Choosing as head of each chain
-its earliest-clocked flop is the next change to scan_restitch.tcl.
+Global-route parasitics read the tree slower than extraction does. On the
+final database sign-off reads a mean insertion of 244 ps (SS, derated),
+within the 252 ps share of a partition, 67 ps of skew against the 20 ps
+nominal share, and 35.7 ps of clock-pin slew at the typical corner
+(slice_11). A few registers sit on leaves that hang far from their branch
+buffer: ``rst_q``, ``flush_command[1]`` and the head of chain 0, whose hold
+from ``rst_n``, ``rd_flush`` and ``scan_in[0]`` can't be met within the
+700 ps input budgets. Choosing as head of each chain its earliest-clocked
+flop is the next change to scan_restitch.tcl.

@@ -25,11 +25,12 @@ The open items stand in `signoff/pending`, each with its figure.
 
 - Crossbar: routed to GDS, `signoff run signoff/bsna_xbar.toml` gives
   SIGNOFF PASS on the flow of commit 57e2c02 (runs/xbar_06_grid_eco.rst).
-- Slice: routed to GDS with the SRAM clock branches on the register tree.
-  Its first whole sign-off run, on the flow committed as a75f060 while its
-  ECO stage was still being changed, fails on router and DRC markers left
-  by the ECO's incremental route, hold at the scan and reset inputs, static
-  drop on VSS and utilization (runs/slice_10_clock_tree.rst).
+- Slice: routed to GDS with the SRAM clock branches on the register tree,
+  through a scripted ECO stage. Its whole sign-off run gives SIGNOFF OPEN
+  with 25 checks passed (no router, DRC or LVS marker) and two open: static
+  drop on VSS (0.90% against the 0.8% share) and slack on port paths (hold
+  -41.3 ps at FF from `scan_in[0]`, setup -0.04 ps), on the flow of commit
+  a75f060 (runs/slice_11_route_signoff.rst, signoff/pending).
 - Top: clock tree with trunks balanced to each partition's insertion, and
   global route with no overflow, on trial views of the slice
   (runs/top_05_clock_tree.rst). Not yet routed on the routed partitions'
@@ -38,23 +39,23 @@ The open items stand in `signoff/pending`, each with its figure.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | crossbar +4.6 ps setup (routed, extracted); slice -0.04 ps (routed, extracted); top -17.6 ps at global route on the slice's placed view | runs/xbar_06, runs/slice_10, runs/top_05 |
-| Hold, FF | met | crossbar +2.6 ps; slice -41.3 ps (`scan_in[0]` to a chain head) | runs/xbar_06, runs/slice_10 |
+| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | crossbar +4.6 ps setup (routed, extracted); slice -0.04 ps (routed, extracted); top -17.6 ps at global route on the slice's placed view | runs/xbar_06, runs/slice_11, runs/top_05 |
+| Hold, FF | met | crossbar +2.6 ps; slice -41.3 ps (`scan_in[0]` to a chain head) | runs/xbar_06, runs/slice_11 |
 | Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | `signoff --only bench`, bsna_top, commit 0998cc7 |
 | Latency, every lane and route | at most 12 cycles, fixed | 9 cycles on every lane and route (`FIGURE latency_cycles`) | `signoff --only bench`, bsna_top, commit 0998cc7 |
-| Slice size | about 18,000 cells | 18,145 (restart rule in) | whole sign-off run of the slice, runs/slice_10 |
+| Slice size | about 18,000 cells | 18,145 (restart rule in) | whole sign-off run of the slice, runs/slice_11 |
 | Crossbar size | about 24,000 cells | 15,280 | runs/xbar_01_place.rst |
 | Top's own logic | about 9,000 cells | 10,237 | runs/all_01_tag38.rst |
-| Utilization (routed) | slice 54%, crossbar 50% | slice 55.6% (miss), crossbar 49.7% | runs/slice_10, runs/xbar_06 |
+| Utilization (routed) | slice 54%, crossbar 50% | slice 55.6% (miss), crossbar 49.7% | runs/slice_11, runs/xbar_06 |
 | SLVT share | at most 28% of cells per level | crossbar 18.1% routed; slice 8.1% and top 3.3% before routing | runs/xbar_06, runs/checks_01 |
 | Scan chains | at most 350 flops, all reach the top ports | 60 chains of 234 to 327 flops flushed from `scan_in[59:0]` to `scan_out[59:0]` on the placed netlists (`make scan-sim`) | runs/scan_01_placed.rst |
 | Reset state | no control output unknown | none unknown after minimum-length resets (`make four-state`) | runs/scan_01_placed.rst |
 | Crossbar congestion | no overflow | 0 overflow, 51.3% used at global route | runs/xbar_06 |
 | Top congestion | no overflow | 0 overflow at global route on trial views | runs/top_05 |
 | Channels between partitions | at most 12 um | 11.7 um between slices, 9.1 um slice row to crossbar | runs/checks_01 |
-| Clock insertion | at most 590 ps derated | crossbar 186 ps and slice 244 ps inside the partition; flat figure not measured | sign-off runs of runs/xbar_06 and runs/slice_10 |
-| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | crossbar 21.5 ps (miss by 1.5 ps); slice about 90 ps spread at global route (miss); flat figure not measured | runs/xbar_06, runs/slice_10 |
-| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | crossbar 0.56% VDD, 0.62% VSS; slice 0.90% VSS (miss) | runs/xbar_06, runs/slice_10 |
+| Clock insertion | at most 590 ps derated | crossbar 186 ps and slice 244 ps inside the partition (derated); flat figure not measured | sign-off runs of runs/xbar_06 and runs/slice_11 |
+| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | crossbar 21.5 ps (miss by 1.5 ps); slice 67 ps at sign-off, SS derated (miss); flat figure not measured | runs/xbar_06, runs/slice_11 |
+| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | crossbar 0.56% VDD, 0.62% VSS; slice 0.90% VSS (miss) | runs/xbar_06, runs/slice_11 |
 | Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | top: 99.6% lines, 99.4% branches; mutants (all, control) 30/30 and 19/20 top, crossbar 20/20 with its own bench | `signoff --only coverage,mutants`, commit 0998cc7 |
 | Flat sign-off in every mode and corner | SIGNOFF PASS | not run: the top is not routed on routed views | open |
 
