@@ -55,3 +55,6 @@ slice_11,bsna_slice,9d67bff + uncommitted slice flow,6_final (ECO writing after 
 slice_11,bsna_slice,9d67bff + uncommitted slice flow,6_final (sign-off),-0.04,,-41.3,0,0,3054,22350,SIGNOFF OPEN (slack and ir pending); 55.6% utilization; latency 244 ps SS derated; skew 67 ps; drop 0.896% VSS; 20.3 mW
 top_06,bsna_top,0998cc7 + uncommitted top flow,4_cts,11.9,,4.1,,,,,partitions' 6_final views; 918 leaf delay cells; trunks 300 to 356 ps; 5443 hold cells (HB first)
 top_06,bsna_top,0998cc7 + uncommitted top flow,5_1_grt,0.5,,-5.0,0,,,,9.1% of M2 to M7 used; 822 hold cells at global route
+top_06,bsna_top,0998cc7 + uncommitted top flow,6_final,,,,,0,3209,23519,detailed route 0 violations in 43 min; GDS merges both partitions' 6_final.gds
+top_06,bsna_top,0998cc7 + uncommitted top flow,6_final (sign-off),-11.0,,-30.6,,0,3209,23519,whole sign-off FAIL only on pending rows left to remove; open slack clocks (port skew 78.2 ps) electrical ir (VSS 6.61%) structure levels record; 105.4 mW
+top_06,bsna_top,0998cc7 + uncommitted top flow,7_eco,,,,,,,,243 cells added or resized; detailed route stopped with DRT-1231 on an untouched SE pin; no database written
