@@ -153,13 +153,12 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 
-# Last violations are repaired on the routed database and the final stage
-# runs again from the repaired one (flow/top/eco.tcl).
+# Last violations are repaired on the routed database, which eco.tcl
+# writes as 6_1_fill.odb, and the final report and GDS are made again.
 top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.sha
 	$(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	    BSNA_SDC_FILE=$(ROOT)/flow/top/bsna_top.sdc
-	$(TOP_LAYOUT) do-finish
-	$(TOP_LAYOUT) do-gds
+	$(TOP_LAYOUT) do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Reports

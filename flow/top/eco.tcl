@@ -4,13 +4,18 @@
 # ============================================================================
 
 # Run through ORFS's run target by 'make top-eco'. Reads 6_final.odb, times
-# it with extracted parasitics at both corners, repairs setup and hold,
+# it with extracted parasitics at both corners, repairs slew, setup and
+# hold (with the kit's delay cells first, as after the tree),
 # routes the changed nets again and writes 6_1_fill.odb, from which the
 # final report and the GDS are made once more. Unchanged cells are locked
 # while the new and resized ones are legalized.
 
+# The SDC is read once, because OpenSTA can't replace a port delay that
+# has a reference pin, and the written 6_final.sdc already holds them.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(BSNA_SDC_FILE)
@@ -23,9 +28,9 @@ set_propagated_clock [all_clocks]
 # sign-off's own extraction when a whole run has left it, else the kit's
 define_process_corner -ext_model_index 0 X
 set signoff_spef $::env(BSNA_ROOT)/build/signoff/bsna_top/parasitics
-if {[file exists $signoff_spef/slow.spef] && [file exists $signoff_spef/fast.spef]} {
-    read_spef -corner slow $signoff_spef/slow.spef
-    read_spef -corner fast $signoff_spef/fast.spef
+if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]} {
+    read_spef -corner slow $signoff_spef/SS.spef
+    read_spef -corner fast $signoff_spef/FF.spef
 } else {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
@@ -45,10 +50,18 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# the flow's routing layers and adjustments, for both routers
+source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
-repair_timing_helper
+repair_design_helper
+repair_timing_helper -setup
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
+repair_timing_helper -hold
 
 # Only new and resized cells move in legalization.
 set changed {}
@@ -82,6 +95,7 @@ foreach inst $changed {
     }
 }
 global_route -end_incremental
+
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

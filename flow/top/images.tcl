@@ -22,16 +22,14 @@ set dbu   [$block getDbUnitsPerMicron]
 set area  [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
                 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
-gui::set_display_controls "*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 
 switch $::env(IMAGE_KIND) {
     route {
-        # blocks and cells under the top's signal layers, supplies hidden
-        gui::set_display_controls "Instances/*" visible true
-        foreach layer {M2 M3 M4 M5 M6 M7} {
-            gui::set_display_controls "Layers/$layer" visible true
+        # the top's signal layers, with the supply mesh hidden
+        foreach layer {M1 M8 M9} {
+            gui::set_display_controls "Layers/$layer" visible false
         }
         gui::set_display_controls "Nets/Power" visible false
         gui::set_display_controls "Nets/Ground" visible false
@@ -41,7 +39,8 @@ switch $::env(IMAGE_KIND) {
         # flow's router settings run once more on the tree's database.
         source $::env(FASTROUTE_TCL)
         global_route -congestion_iterations 30 -allow_congestion
-        gui::set_display_controls "Instances/Macros" visible true
+        gui::set_display_controls "Layers/*" visible false
+        gui::set_display_controls "Instances/*" visible false
         gui::set_display_controls "Heat Maps/Routing Congestion" visible true
         gui::set_heatmap Routing ShowLegend 1
     }
@@ -50,4 +49,4 @@ switch $::env(IMAGE_KIND) {
     }
 }
 
-save_image -area $area -width 1000 $::env(IMAGE_FILE)
+save_image -area $area -width 800 $::env(IMAGE_FILE)
