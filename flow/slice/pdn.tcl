@@ -45,8 +45,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 # SRAMs
 # ----------------------------------------------------------------------------
 
+# The core grid leaves out its vias inside this halo. With the placement
+# halo of 1.08 um, the edge below each SRAM fell on the VSS rail of the
+# last row of cells, which then had no via up to M5 across the SRAM's
+# width and fed its cells along the rail alone (0.9% of drop at the clock
+# buffers there). Half a row less keeps that rail's vias; no cell stands
+# in the half row between.
+set rail_halo_y [expr {$halo_y - 0.135}]
 define_pdn_grid -name sram -macro -cells $master -voltage_domains CORE \
-    -halo [list $halo_x $halo_y $halo_x $halo_y]
+    -halo [list $halo_x $rail_halo_y $halo_x $rail_halo_y]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # ORFS runs pdngen after this file, and pdn_check.tcl after that.

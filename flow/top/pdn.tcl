@@ -47,7 +47,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 source $::env(BSNA_FLOORPLAN)
 lassign [dict get $floorplan block_halo] halo_x halo_y
-set halo [list $halo_x $halo_y $halo_x $halo_y]
+# The core grid leaves out its vias inside a block grid's halo. With the
+# placement halo, the edge below each slice fell on the VSS rail of the
+# channel's last row, which then had no via up to M5 under the whole slice
+# row and fed its cells along the rail alone (6.6% of drop there). Half a
+# row less keeps that rail's vias; no cell stands in the half row between.
+set rail_halo_y [expr {$halo_y - 0.135}]
+set halo [list $halo_x $rail_halo_y $halo_x $rail_halo_y]
 
 # slices: M5 straps as pins, crossed by the core's M6 straps
 define_pdn_grid -macro -cells bsna_slice -name slice_pins -voltage_domains CORE -halo $halo
