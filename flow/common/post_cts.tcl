@@ -16,6 +16,12 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# long branch nets of the register tree, before the root is trimmed
+if {[env_var_exists_and_non_empty CTS_SPLIT_UM]} {
+    source $post_cts_dir/clock_split.tcl
+    estimate_parasitics -placement
+}
+
 # branches at the clock root
 if {[env_var_equals CTS_TRIM 1]} {
     source $post_cts_dir/clock_trim.tcl

@@ -45,3 +45,10 @@ export CTS_HOLD_CELLS        = HB*xp67_ASAP7_75t_*
 
 # neighbours in a chain on one clock leaf
 export SCAN_RESTITCH         = 1
+
+# Branch nets of the register tree wider than 25 um are split in two
+# (flow/common/clock_split.tcl). On the placed slice this took the spread
+# of register arrivals at global route from 83 to 48 ps at the fast
+# corner, and the port registers' lateness from 47 to 16 ps.
+export CTS_SPLIT_UM          = 25
+export CTS_SPLIT_NETS        = clknet_*_clk_regs
