@@ -6,9 +6,9 @@
 # Run through ORFS's run target by 'make top-eco'. Reads 6_final.odb, times
 # it with extracted parasitics at both corners, repairs slew, setup and
 # hold (with the kit's delay cells first, as after the tree),
-# routes the changed nets again and writes 6_1_fill.odb, from which the
-# final report and the GDS are made once more. Unchanged cells are locked
-# while the new and resized ones are legalized.
+# routes every signal net again along its guides and writes 6_1_fill.odb,
+# from which the final report and the GDS are made once more. Unchanged
+# cells are locked while the new and resized ones are legalized.
 
 # The SDC is read once, because OpenSTA can't replace a port delay that
 # has a reference pin, and the written 6_final.sdc already holds them.
@@ -25,13 +25,24 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# sign-off's own extraction when a whole run has left it, else the kit's
+# sign-off's own extraction when a whole run has left it for this very
+# database, else the kit's
 define_process_corner -ext_model_index 0 X
-set signoff_spef $::env(BSNA_ROOT)/build/signoff/bsna_top/parasitics
-if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]} {
+set signoff_dir  $::env(BSNA_ROOT)/build/signoff/bsna_top
+set signoff_spef $signoff_dir/parasitics
+proc eco_same_file {a b} {
+    if {![file exists $a] || ![file exists $b] || [file size $a] != [file size $b]} {
+        return 0
+    }
+    return [expr {[catch {exec cmp -s $a $b}] == 0}]
+}
+if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]
+        && [eco_same_file $signoff_dir/layout/final.odb $::env(RESULTS_DIR)/6_final.odb]} {
+    utl::info FLW 9903 "eco: parasitics of the sign-off run on this database"
     read_spef -corner slow $signoff_spef/SS.spef
     read_spef -corner fast $signoff_spef/FF.spef
 } else {
+    utl::info FLW 9903 "eco: parasitics extracted with the kit's rules"
     extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 
@@ -84,21 +95,24 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 9901 "eco: [llength $changed] cells added or resized"
 
-# The router keeps the wires of untouched nets, so those of nets whose
-# pins changed or moved are removed first.
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+# Every signal net loses its wires and is routed again along its guides.
+# With only the changed nets' wires removed, the router stopped with
+# DRT-1231 (a pin without access point) on an untouched scan-enable net.
+global_route -end_incremental
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# Extraction drops the router's patches (min-area and end-of-line fill),
+# so the database is written before it.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
@@ -106,6 +120,3 @@ report_worst_slack -min
 utl::info FLW 9902 [format "eco: setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
     [sta::time_sta_ui $setup_before] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui $hold_before] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
