@@ -169,3 +169,16 @@ checks:
 	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "checks: $$failed of 3 checks failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# SRAM power per instance
+# ----------------------------------------------------------------------------
+
+# From the power table of the slice's last whole sign-off run: each of its
+# eight SRAM instances against 3 mW.
+SRAM_POWER_TABLE ?= $(call checks_signoff,slice)/power/instances.tsv
+.PHONY: sram-power
+sram-power:
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) $(CHECKS_DIR)/sram_power.py --table $(SRAM_POWER_TABLE) --master $(CHECKS_SRAM) \
+	  --expect 8 --report $(CHECKS_BUILD)/sram_power.rpt --csv $(CHECKS_BUILD)/sram_power.csv
