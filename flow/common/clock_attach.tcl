@@ -13,8 +13,9 @@
 # Macro pins aim CTS_MACRO_LEAD ps ahead of the mean: their inputs come
 # straight from flops and need 50 ps of hold. Only nets reached from the
 # original net through buffers are candidates, and the nearest leaf must lie
-# within CTS_ATTACH_RADIUS um. A gate with more than four sinks is sized to
-# CTS_GATE_MASTER.
+# within CTS_ATTACH_RADIUS um. A gate with more than four sinks, or one that
+# drives a macro clock pin (25 fF on the SRAM, a 153 ps slew at typical
+# from ICGx1), is sized to CTS_GATE_MASTER.
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -144,7 +145,17 @@ foreach branch $branches {
     if {$gate_master eq "" || ![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
-    if {[llength [attach_sinks $inst $pin_name]] > 4 && [$inst getMaster] ne $gate_master} {
+    set sinks [attach_sinks $inst $pin_name]
+    set macro 0
+    set output [[$inst getFirstOutput] getNet]
+    if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                set macro 1
+            }
+        }
+    }
+    if {([llength $sinks] > 4 || $macro) && [$inst getMaster] ne $gate_master} {
         $inst swapMaster $gate_master
         incr resized
     }
