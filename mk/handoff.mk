@@ -15,13 +15,13 @@ HANDOFF_LEVELS  := bsna_slice bsna_xbar bsna_top
 # Each partition is built to GDS and signed off first, since the top's
 # levels check reads their runs. The project's own checks follow on the
 # final netlists, and every step stops the build on a failure.
-signoff-top: top-final
+signoff-top: top-eco
 	$(SIGNOFF) run signoff/bsna_top.toml -j $(THREADS)
 
 signoff: slice-signoff xbar-signoff
 	$(MAKE) --no-print-directory top-abstracts
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory scan-sim four-state checks
+	$(MAKE) --no-print-directory scan-sim four-state checks sram-power
 	$(MAKE) --no-print-directory handoff
 
 # ----------------------------------------------------------------------------

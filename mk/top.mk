@@ -155,10 +155,16 @@ top-final: $(TOP_RESULTS)/6_final.odb
 
 # Last violations are repaired on the routed database, which eco.tcl
 # writes as 6_1_fill.odb, and the final report and GDS are made again.
-top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.sha
+# The round starts from a final stage made afresh from the routed
+# database, so that it runs once for each routing.
+$(TOP_STAMPS)/eco.done: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/final.sha
+	$(TOP_LAYOUT) do-finish
 	$(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	    BSNA_SDC_FILE=$(ROOT)/flow/top/bsna_top.sdc
 	$(TOP_LAYOUT) do-6_report do-gds
+	@touch $@
+
+top-eco: $(TOP_STAMPS)/eco.done
 
 # ----------------------------------------------------------------------------
 # Reports
