@@ -38,7 +38,7 @@ SLICE_CTS_IN     = $(SLICE_LATE) flow/slice/bsna_slice.sdc flow/common/clock_det
                    flow/common/clock_split.tcl flow/common/clock_trim.tcl
 SLICE_GRT_IN     = $(SLICE_LATE)
 SLICE_ROUTE_IN   = $(SLICE_LATE)
-SLICE_ECO_IN     = $(SLICE_LATE) flow/slice/bsna_slice.sdc flow/common/eco.tcl
+SLICE_ECO_IN     = $(SLICE_LATE) flow/slice/bsna_slice.sdc flow/common/eco.tcl mk/slice.mk
 SLICE_FINAL_IN   = $(SLICE_LATE)
 
 $(SLICE_STAMPS)/%.sha: FORCE
@@ -79,12 +79,16 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/grt.sha
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.sha
 	$(SLICE_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Port registers that miss hold move to earlier clock nets of their own
+# tree in the ECO stage (flow/common/eco.tcl).
+SLICE_ECO_SETTINGS = ECO_PORT_CLOCKS=1 ECO_PORT_RADIUS=20
+
 # The ECO stage takes the place of the flow's fill step, which only copies
 # the routed database on this platform: it repairs what the extracted
 # timing still misses and writes 6_1_fill.odb for the final report.
 $(SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/eco.sha
 	$(SLICE_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_ODB=$(SLICE_RESULTS)/5_route.odb ECO_OUT=$@
+	    ECO_ODB=$(SLICE_RESULTS)/5_route.odb ECO_OUT=$@ $(SLICE_ECO_SETTINGS)
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_STAMPS)/final.sha
 	$(SLICE_LAYOUT) do-6_final.sdc do-6_report elapsed

@@ -69,6 +69,148 @@ proc eco_pin_places {} {
     return $places
 }
 
+# ----------------------------------------------------------------------------
+# Port registers on earlier clock nets
+# ----------------------------------------------------------------------------
+
+# A port budget counts from the mean register arrival, so a register that
+# samples an input port and hangs late on the tree misses hold by its
+# lateness, and a delay cell that would mend it at the fast corner costs
+# twice as much setup at the slow one. With ECO_PORT_CLOCKS = 1, each such
+# register whose hold misses ECO_HOLD_MARGIN is moved to the net of its own
+# tree (same root, reached through buffers only) within ECO_PORT_RADIUS um
+# (20) whose sinks are clocked early enough at the fast corner to mend it,
+# the one that costs the least at the slow corner, and only when the
+# register's setup can pay that cost with the margin to spare.
+
+proc eco_is_buffer {inst} {
+    set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+    return [expr {$cell ne "NULL" && [$cell is_buffer]}]
+}
+
+# the first cell above a clock net that is not a buffer, or its port
+proc eco_clock_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set ports [$net getBTerms]
+            return [expr {[llength $ports] ? "port:[[lindex $ports 0] getName]" : "none"}]
+        }
+        set inst [$driver getInst]
+        if {![eco_is_buffer $inst]} {
+            return "inst:[$inst getName]"
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq "" || $input eq "NULL"} {
+            return "none"
+        }
+        set net $input
+    }
+}
+
+# mean early (min) or late (max) arrival over a net's register and buffer inputs, in ps
+proc eco_net_arrival {net side} {
+    set times {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set time [get_property [sta::find_pin [$iterm getName]] arrival_${side}_rise]
+        if {[string is double -strict $time] && abs($time) < 1e5} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc eco_port_clocks {margin radius} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    # candidate nets: clock nets driven by a buffer, with their roots
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![eco_is_buffer [$driver getInst]]} {
+            continue
+        }
+        lappend candidates [list $net [eco_clock_root $net] [[$driver getInst] getLocation] \
+                                [eco_net_arrival $net min] [eco_net_arrival $net max]]
+    }
+    # the failing endpoints first, by name, before the netlist changes
+    set ends {}
+    foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+        lappend ends [list [get_full_name [get_property $path startpoint]] \
+                           [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]]
+    }
+    set moved 0
+    set done {}
+    foreach end $ends {
+        lassign $end start_name end_name slack
+        if {[llength [get_ports -quiet $start_name]] == 0} {
+            continue
+        }
+        set cell [get_cells -quiet -of_objects [get_pins $end_name]]
+        if {[llength $cell] != 1} {
+            continue
+        }
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [lsearch -exact $done [$inst getName]] >= 0} {
+            continue
+        }
+        lappend done [$inst getName]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set need   [expr {$margin - $slack}]
+        set sta_clock [sta::find_pin [$clock_pin getName]]
+        set early  [get_property $sta_clock arrival_min_rise]
+        set late   [get_property $sta_clock arrival_max_rise]
+        set setup  [get_property [get_pins $end_name] slack_max]
+        set root   [eco_clock_root [$clock_pin getNet]]
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_cost 1e9
+        foreach candidate $candidates {
+            lassign $candidate net net_root location net_early net_late
+            if {$net_root ne $root || $net eq [$clock_pin getNet] || $net_early eq "" || $net_late eq ""} {
+                continue
+            }
+            set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($dbu)}]
+            if {$distance > $radius || $early - $net_early < $need} {
+                continue
+            }
+            set cost [expr {max(0.0, $late - $net_late)}]
+            if {$cost + $margin <= $setup && $cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            utl::info FLW 9805 [format "eco: %s misses hold by %.1f ps and has no earlier clock net" [$inst getName] $need]
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr moved
+        utl::info FLW 9806 [format "eco: %s moved to %s, %.1f ps of hold needed, %.1f ps of setup spent" \
+            [$inst getName] [$best getName] $need $best_cost]
+    }
+    return $moved
+}
+
 eco_extract
 lassign [eco_slack routed] setup hold
 
@@ -97,6 +239,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+if {[env_var_equals ECO_PORT_CLOCKS 1]} {
+    set radius [expr {[info exists ::env(ECO_PORT_RADIUS)] ? $::env(ECO_PORT_RADIUS) : 20}]
+    set moved  [eco_port_clocks $hold_margin $radius]
+    utl::info FLW 9807 "eco: $moved port registers moved to earlier clock nets"
+}
 
 # Buffer removal is skipped: on a routed slice it crashed in
 # estimateSlewsAfterBufferRemoval.
