@@ -58,3 +58,6 @@ top_06,bsna_top,0998cc7 + uncommitted top flow,5_1_grt,0.5,,-5.0,0,,,,9.1% of M2
 top_06,bsna_top,0998cc7 + uncommitted top flow,6_final,,,,,0,3209,23519,detailed route 0 violations in 43 min; GDS merges both partitions' 6_final.gds
 top_06,bsna_top,0998cc7 + uncommitted top flow,6_final (sign-off),-11.0,,-30.6,,0,3209,23519,whole sign-off FAIL only on pending rows left to remove; open slack clocks (port skew 78.2 ps) electrical ir (VSS 6.61%) structure levels record; 105.4 mW
 top_06,bsna_top,0998cc7 + uncommitted top flow,7_eco,,,,,,,,243 cells added or resized; detailed route stopped with DRT-1231 on an untouched SE pin; no database written
+slice_12,bsna_slice,46eacae,5_1_grt,-0.4,,-31.9,0,,,,grid halo half a row short of the placement halo; 5 register-tree branch nets split (10 buffers); 16 SRAM gates sized to ICGx5
+slice_12,bsna_slice,46eacae,6_final (flow extraction),0.5,0.0,-25.5,,0,,,ECO found no earlier clock net within 20 um for the port registers
+slice_12,bsna_slice,46eacae,6_final (sign-off),-12.2,-58.1,-20.5,,0,3052.5,22315,whole sign-off OPEN on slack only (setup rd_bsn[30] 10 endpoints; hold rd_flush 8 endpoints at FF); IR VDD 0.364% VSS 0.432%; 20.32 mW

@@ -98,7 +98,10 @@ utl::info FLW 9901 "eco: [llength $changed] cells added or resized"
 # Every signal net loses its wires and is routed again along its guides.
 # With only the changed nets' wires removed, the router stopped with
 # DRT-1231 (a pin without access point) on an untouched scan-enable net.
-global_route -end_incremental
+# The incremental global route may end with local overflow around the
+# added hold cells (GRT-0116 on 837 of them), which detailed routing
+# clears.
+global_route -end_incremental -allow_congestion
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
