@@ -19,45 +19,50 @@ doc/images/top_place.png and the routed slice in doc/images/slice_route.png.*
 
 ## Status
 
-This release takes every level into the clock tree and routing. It is **not
-signed off** as a whole: only the crossbar passes its whole sign-off run.
-The open items stand in `signoff/pending`, each with its figure.
+This release takes every level to GDS with a whole sign-off run. It is
+**not signed off** as a whole: only the crossbar passes its whole sign-off
+run. The open items stand in `signoff/pending`, each with its figure.
 
 - Crossbar: routed to GDS, `signoff run signoff/bsna_xbar.toml` gives
   SIGNOFF PASS on the flow of commit 57e2c02 (runs/xbar_06_grid_eco.rst).
 - Slice: routed to GDS with the SRAM clock branches on the register tree,
-  through a scripted ECO stage. Its whole sign-off run gives SIGNOFF OPEN
-  with 25 checks passed (no router, DRC or LVS marker) and two open: static
-  drop on VSS (0.90% against the 0.8% share) and slack on port paths (hold
-  -41.3 ps at FF from `scan_in[0]`, setup -0.04 ps), on the flow of commit
-  a75f060 (runs/slice_11_route_signoff.rst, signoff/pending).
-- Top: clock tree with trunks balanced to each partition's insertion, and
-  global route with no overflow, on trial views of the slice
-  (runs/top_05_clock_tree.rst). Not yet routed on the routed partitions'
-  views, so it has no whole sign-off run and no flat timing yet.
+  its long branch nets split and its SRAM clock gates sized, through a
+  scripted ECO stage. Its whole sign-off run gives SIGNOFF OPEN with 26
+  checks passed and one open, slack on port paths: setup -12.2 ps at SS
+  on the `rd_` inputs (10 endpoints) and hold -20.5 ps at FF from
+  `rd_flush` (8 endpoints), on the flow of commit 46eacae
+  (runs/slice_12_grid_tree.rst). The static drop on VSS, 0.90% in the
+  previous run, is 0.43% since the grid keeps its rail vias under the SRAMs.
+- Top: routed to GDS on the routed partitions' views of the previous slice
+  (runs/top_06_routed_views.rst), whole sign-off FAIL; its ECO stage did
+  not finish then. It is being rebuilt on the views of the slice above.
+- The project's own checks ran on routed, extracted data (flat timing, scan
+  shift, SRAM power, clock and level reports; runs/checks_02_routed.rst).
 - RTL is frozen at commit 9d67bff (specification, section 10.5).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | crossbar +4.6 ps setup (routed, extracted); slice -0.04 ps (routed, extracted); top -17.6 ps at global route on the slice's placed view | runs/xbar_06, runs/slice_11, runs/top_05 |
-| Hold, FF | met | crossbar +2.6 ps; slice -41.3 ps (`scan_in[0]` to a chain head) | runs/xbar_06, runs/slice_11 |
+| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | crossbar +4.6 ps setup (routed, extracted); slice -12.2 ps (`rd_` inputs); top -11.0 ps; flat -22.0 ps (top, `rx_valid[15]`) | runs/xbar_06, runs/slice_12, runs/top_06, runs/checks_02 |
+| Hold, FF | met | crossbar +2.6 ps; slice -20.5 ps (`rd_flush`); top -30.6 ps; flat -32.9 ps (reset synchronizer to `u_slice0/rst_q`) | runs/xbar_06, runs/slice_12, runs/top_06, runs/checks_02 |
 | Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | `signoff --only bench`, bsna_top, commit 0998cc7 |
 | Latency, every lane and route | at most 12 cycles, fixed | 9 cycles on every lane and route (`FIGURE latency_cycles`) | `signoff --only bench`, bsna_top, commit 0998cc7 |
 | Slice size | about 18,000 cells | 18,145 (restart rule in) | whole sign-off run of the slice, runs/slice_11 |
 | Crossbar size | about 24,000 cells | 15,280 | runs/xbar_01_place.rst |
 | Top's own logic | about 9,000 cells | 10,237 | runs/all_01_tag38.rst |
-| Utilization (routed) | slice 54%, crossbar 50% | slice 55.6% (miss), crossbar 49.7% | runs/slice_11, runs/xbar_06 |
-| SLVT share | at most 28% of cells per level | crossbar 18.1% routed; slice 8.1% and top 3.3% before routing | runs/xbar_06, runs/checks_01 |
-| Scan chains | at most 350 flops, all reach the top ports | 60 chains of 234 to 327 flops flushed from `scan_in[59:0]` to `scan_out[59:0]` on the placed netlists (`make scan-sim`) | runs/scan_01_placed.rst |
+| Utilization (routed) | slice 54%, crossbar 50% | slice 55.6% (miss), crossbar 49.7% | `make level-report`, runs/slice_12, runs/checks_02 |
+| SLVT share | at most 28% of cells per level | slice 8.4%, crossbar 18.1%, top 2.6% (routed) | `make level-report`, runs/slice_12, runs/checks_02 |
+| Scan chains | at most 350 flops, all reach the top ports | 60 chains of 234 to 327 flops flushed from `scan_in[59:0]` to `scan_out[59:0]` on the routed netlists (`make scan-sim`) | runs/checks_02 |
 | Reset state | no control output unknown | none unknown after minimum-length resets (`make four-state`) | runs/scan_01_placed.rst |
 | Crossbar congestion | no overflow | 0 overflow, 51.3% used at global route | runs/xbar_06 |
-| Top congestion | no overflow | 0 overflow at global route on trial views | runs/top_05 |
-| Channels between partitions | at most 12 um | 11.7 um between slices, 9.1 um slice row to crossbar | runs/checks_01 |
-| Clock insertion | at most 590 ps derated | crossbar 186 ps and slice 244 ps inside the partition (derated); flat figure not measured | sign-off runs of runs/xbar_06 and runs/slice_11 |
-| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | crossbar 21.5 ps (miss by 1.5 ps); slice 67 ps at sign-off, SS derated (miss); flat figure not measured | runs/xbar_06, runs/slice_11 |
-| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | crossbar 0.56% VDD, 0.62% VSS; slice 0.90% VSS (miss) | runs/xbar_06, runs/slice_11 |
+| Top congestion | no overflow | 0 overflow at global route, 9.1% of M2 to M7 | runs/top_06 |
+| Channels between partitions | at most 12 um | 11.7 um between slices, 9.1 um slice row to crossbar | runs/checks_02 |
+| Clock insertion | at most 590 ps derated | 620.7 ps flat from `clk` (miss, `u_slice0/rst_q`) | `make clock-report`, runs/checks_02 |
+| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | flat: 207.8 ps across the domain derated, 42.5 ps between partition pins, 139.8 ps among the top's registers (misses); crossbar 21.5 ps alone | runs/checks_02, runs/xbar_06 |
+| Clock-pin slew, TT | at most 60 ps | 153.5 ps at an SRAM `wclk` (miss; gates sized in slice_12, not yet measured flat) | runs/checks_02 |
+| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | crossbar 0.56% VDD, 0.62% VSS; slice 0.36% VDD, 0.43% VSS; top 6.61% VSS (miss, grid fixed since, not yet measured) | runs/xbar_06, runs/slice_12, runs/top_06 |
+| SRAM power per instance | at most 3 mW | 1.687 mW worst of 8 (`make sram-power`) | runs/slice_12 |
 | Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | top: 99.6% lines, 99.4% branches; mutants (all, control) 30/30 and 19/20 top, crossbar 20/20 with its own bench | `signoff --only coverage,mutants`, commit 0998cc7 |
-| Flat sign-off in every mode and corner | SIGNOFF PASS | not run: the top is not routed on routed views | open |
+| Flat sign-off in every mode and corner | SIGNOFF PASS | FAIL (top_06 on an earlier slice's views) | runs/top_06 |
 
 ## Using the repository
 
@@ -76,7 +81,7 @@ needs the Debian package `rumur`.
 | `make signoff` | every level to GDS, `signoff run` whole on each, then the project's own checks and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty (slow, fast, typical), netlist, SPEF and SDC of each level in `build/handoff` |
 | `make scan-sim`, `make four-state` | scan shift through every chain on the final netlists; the four-state reset check |
-| `make flat-timing`, `make clock-report`, `make level-report` | flat timing of all levels with each instance's SPEF; insertion, skew and clock slew; SLVT share, utilization, channels and latency |
+| `make flat-timing`, `make clock-report`, `make level-report`, `make sram-power` | flat timing of all levels with each instance's SPEF; insertion, skew and clock slew; SLVT share, utilization, channels and latency; each SRAM's power from the slice's sign-off run (`CHECKS_FROM=signoff` reads the sign-off runs' netlists and parasitics) |
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
