@@ -85,9 +85,8 @@ needs the Debian package `rumur`.
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
-commit cd04274, with an empty HOME, `.ci/run` passed in 20 minutes on 8
-threads; later commits change only the README, run records and the pending
-list.
+commit 5200ba9, with an empty HOME, `.ci/run` passed in 17 minutes on 8
+threads.
 
 ## Documents
 
