@@ -61,3 +61,7 @@ top_06,bsna_top,0998cc7 + uncommitted top flow,7_eco,,,,,,,,243 cells added or r
 slice_12,bsna_slice,46eacae,5_1_grt,-0.4,,-31.9,0,,,,grid halo half a row short of the placement halo; 5 register-tree branch nets split (10 buffers); 16 SRAM gates sized to ICGx5
 slice_12,bsna_slice,46eacae,6_final (flow extraction),0.5,0.0,-25.5,,0,,,ECO found no earlier clock net within 20 um for the port registers
 slice_12,bsna_slice,46eacae,6_final (sign-off),-12.2,-58.1,-20.5,,0,3052.5,22315,whole sign-off OPEN on slack only (setup rd_bsn[30] 10 endpoints; hold rd_flush 8 endpoints at FF); IR VDD 0.364% VSS 0.432%; 20.32 mW
+top_07,bsna_top,a883ef8,5_1_grt,10.5,,0.9,0,,,,views of slice_12 and xbar_06; trunks 317 to 359 ps; grid halo half a row short under the slice row
+top_07,bsna_top,a883ef8,6_final before ECO (sign-off --only),-28.0,,-8.6,,,,,8 hold endpoints; IR VDD 2.08% VSS 2.00%; 11 slew pins; port skew 65.3 ps
+top_07,bsna_top,a883ef8,7_eco,,,,,0,,,kit extraction read 2129 hold misses (-91.6 ps); 455 cells changed; every signal net rerouted in 43 min with 0 violations
+top_07,bsna_top,a883ef8,6_final (sign-off),-71.4,-487.7,-8.8,,0,3232.1,,whole sign-off OPEN: slack clocks electrical levels; 25 passed; 105.4 mW; --record
