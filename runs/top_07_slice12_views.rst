@@ -164,10 +164,23 @@ compilation on that cell.
    check: bsna_top: 60 chains, 17194 flops, lengths 234 to 327: pass
    scan-sim: PASS (routed2 netlists)
 
-7. Not run
+7. Hand-off views
+=================
+
+``make handoff THREADS=2`` wrote build/handoff in about 2 minutes: for each
+level its GDS, netlist, SPEF (the flow's 6_final.spef) and SDC, the
+partitions' LEF and Liberty at slow, fast and typical (the views this top
+was built on), and the top's own LEF and Liberty written from its
+6_final.odb one corner a session, with a MANIFEST of sha256 sums:
+
+.. code-block:: text
+
+   [INFO FLW-9702] bsna_top at typical: clock insertion 363.0 ps mean, 440.8 ps latest, over 3821 registers
+   handoff: 27 files in /work/main/build/handoff
+
+8. Not run
 ==========
 
-``make handoff`` and ``make signoff`` as whole targets were not run; the
-stages and checks they call were run one by one as above. The level
-report was not run on this top (its figures in the README come from
-checks_02 and slice_12).
+``make signoff`` as a whole target was not run; the stages and checks it
+calls were run one by one as above. The level report was not run on this
+top (the README's SLVT share of the top comes from checks_02).

@@ -88,14 +88,14 @@ needs the Debian package `rumur`.
 | `make model-test` | the Python reference model's scenarios |
 | `make slice-final`, `make xbar-final`, `make top-final` | each level to GDS, stage by stage (`-cts`, `-grt`, `-route`, `-eco` targets too) |
 | `make signoff` | every level to GDS, `signoff run` whole on each, then the project's own checks and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty (slow, fast, typical), netlist, SPEF and SDC of each level in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty (slow, fast, typical), netlist, SPEF and SDC of each level in `build/handoff`, with a MANIFEST (27 files from the levels of slice_12, xbar_06 and top_07) |
 | `make scan-sim`, `make four-state` | scan shift through every chain on the final netlists; the four-state reset check |
 | `make flat-timing`, `make clock-report`, `make level-report`, `make sram-power` | flat timing of all levels with each instance's SPEF; insertion, skew and clock slew; SLVT share, utilization, channels and latency; each SRAM's power from the slice's sign-off run (`CHECKS_FROM=signoff` reads the sign-off runs' netlists and parasitics) |
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
-commit 5200ba9, with an empty HOME, `.ci/run` passed in 17 minutes on 8
-threads.
+commit 1864d9a, with an empty HOME, `.ci/run` passed in 21 minutes on 8
+threads; later commits change only the README and run records.
 
 ## Documents
 
