@@ -74,16 +74,25 @@ $(XBAR_RESULTS)/5_1_grt.odb: $(XBAR_RESULTS)/4_cts.odb $(XBAR_STAMPS)/grt.sha
 $(XBAR_RESULTS)/5_3_fillcell.odb: $(XBAR_RESULTS)/5_1_grt.odb $(XBAR_STAMPS)/route.sha
 	$(XBAR_LAYOUT) do-5_2_route do-5_3_fillcell
 
-# ECO round on the routed database: extract.tcl extracts the routed, filled
-# database, and eco.tcl repairs what is left against it and routes the
-# changes. Its result is 5_route.odb, so the final report and GDS steps
-# take it like any route.
+# ECO rounds on the routed database: extract.tcl extracts the routed,
+# filled database, and eco.tcl repairs what is left of slew, setup and hold
+# against it and routes the changes (5_4_eco.odb). That is extracted again,
+# and a second round repairs hold alone on the routed slew buffers. Its
+# result is 5_route.odb, so the final report and GDS steps take it like
+# any route. ECO_HOLD_MARGIN is in ps: hold inside a block reads 4 to 6 ps
+# worse in flat timing than alone, and the margin keeps that too.
+XBAR_ECO_HOLD_MARGIN ?= 8
 $(XBAR_RESULTS)/5_route.odb: $(XBAR_RESULTS)/5_3_fillcell.odb $(XBAR_STAMPS)/eco.sha
 	$(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
 	    EXTRACT_ODB=$(XBAR_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(XBAR_RESULTS)/5_3_fillcell.spef
 	$(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_ODB=$(XBAR_RESULTS)/5_3_fillcell.odb ECO_SPEF=$(XBAR_RESULTS)/5_3_fillcell.spef \
-	    ECO_OUT=$(XBAR_RESULTS)/5_route.odb
+	    ECO_STEP=design ECO_ODB=$(XBAR_RESULTS)/5_3_fillcell.odb \
+	    ECO_SPEF=$(XBAR_RESULTS)/5_3_fillcell.spef ECO_OUT=$(XBAR_RESULTS)/5_4_eco.odb
+	$(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/extract.tcl RUN_LOG_NAME_STEM=5_5_extract \
+	    EXTRACT_ODB=$(XBAR_RESULTS)/5_4_eco.odb EXTRACT_SPEF=$(XBAR_RESULTS)/5_4_eco.spef
+	$(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
+	    ECO_STEP=hold ECO_HOLD_MARGIN=$(XBAR_ECO_HOLD_MARGIN) ECO_ODB=$(XBAR_RESULTS)/5_4_eco.odb \
+	    ECO_SPEF=$(XBAR_RESULTS)/5_4_eco.spef ECO_OUT=$(XBAR_RESULTS)/5_route.odb
 	$(XBAR_LAYOUT) do-5_route.sdc
 
 # 6_final.odb, .v, .def and .spef come from the final report step.

@@ -3,10 +3,15 @@
 # Repair round on the routed crossbar
 # ============================================================================
 
-# Run through ORFS's run target with ECO_ODB naming the routed, filled
-# database (5_3_fillcell.odb), ECO_SPEF its extraction (extract.tcl) and
-# ECO_OUT the result (5_route.odb). What is left of slew, setup and hold is
-# repaired against that extraction. Only new and resized cells move, and
+# Run twice through ORFS's run target, each time with ECO_ODB naming a
+# routed, filled database, ECO_SPEF its extraction (extract.tcl) and
+# ECO_OUT the result. ECO_STEP=design takes 5_3_fillcell.odb and repairs
+# what is left of slew, setup and hold against its extraction, and writes
+# 5_4_eco.odb. ECO_STEP=hold takes that, extracted again after its
+# rerouting, repairs hold alone and writes 5_route.odb. The slew round's
+# buffers are judged on wire-load models until they are routed: on
+# xbar_09 the design round read hold +6.9 ps, and sign-off read -4.45 ps
+# on a scan hop after the reroute. Only new and resized cells move, and
 # only the nets whose pins changed are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -64,12 +69,22 @@ remove_fillers
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-# Hold is mended here only where it fails. A margin made the first round
-# add a hold buffer on an input lane whose setup slack was below 5 ps, and
-# the legalizer put it 8 um away, which cost 21 ps of setup.
-repair_timing -hold  -hold_margin  0 -verbose
+set step $::env(ECO_STEP)
+if {$step eq "design"} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+    # Hold is mended here only where it fails. A margin made the first
+    # round add a hold buffer on an input lane whose setup slack was below
+    # 5 ps, and the legalizer put it 8 um away, which cost 21 ps of setup.
+    repair_timing -hold -hold_margin 0 -verbose
+} elseif {$step eq "hold"} {
+    # On routed wires the extraction here and sign-off's agree within a
+    # few ps, which ECO_HOLD_MARGIN (ps) covers. Hold cells are placed only
+    # where setup keeps its slack.
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} else {
+    error "eco.tcl: ECO_STEP is '$step': use design or hold"
+}
 
 # Cells that kept their master are locked, so only new and resized cells
 # move in the legalization.
@@ -103,7 +118,7 @@ puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental
 if {$rerouted} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${step}_drc.rpt -verbose 1
 }
 
 filler_placement $::env(FILL_CELLS)
