@@ -13,9 +13,11 @@ ORFS_THREADS  ?= $(THREADS)
 ASAP7_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ASAP7_DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Each call names its stages in order, so ORFS runs them one at a time
+# (-j1) even when the project's make runs levels side by side (make -j2).
+ORFS           = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                  NUM_CORES=$(ORFS_THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
-ORFS_LAYOUT    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_LAYOUT    = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                  NUM_CORES=$(ORFS_THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE_LAYOUT)'
 
 # A stamp holds the hash of its inputs and is rewritten only when that hash
