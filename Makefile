@@ -13,7 +13,7 @@ export ROOT BUILD PYTHON THREADS
 
 .PHONY: help
 help:
-	@echo "targets: lint sim model test slice xbar top signoff"
+	@echo "targets: test ci sim model lint-slice lint-top slice-final xbar-final top-eco signoff handoff flat-timing clock-report"
 
 # one fragment for each part of the project
 include $(sort $(wildcard mk/*.mk))

@@ -38,49 +38,61 @@ run on the workload.
 2. Ports
 ========
 
-The ports are grouped by interface below, with the edge on which they lie.
-Lane i occupies bits 64i+63 to 64i of every 1024-bit bus and bit i of every
-16-bit bus, and lanes lie in lane order from west to east.
+The ports are grouped by interface below, with the edge and the layer on
+which they lie. Lane i occupies bits 64i+63 to 64i of every 1024-bit bus and
+bit i of every 16-bit bus, and lanes lie in lane order from west to east.
+Pins on the north and south edges are on M5, on the M5 track grid; pins on
+the west edge are on M4, from north to south in the order of the table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 8 32
+   :widths: 16 40 8 26 10
 
    * - Interface
      - Ports
      - Pins
      - Edge
+     - Layer
    * - Receive lanes
      - ``rx_valid[15:0]``, ``rx_sop[15:0]``, ``rx_eop[15:0]``,
        ``rx_data[1023:0]``, ``rx_bsn[1023:0]``
      - 2,096
      - north, x = 10 to 618 µm, lane order
+     - M5
    * - Main clock
      - ``clk``
      - 1
      - north, centre (x = 314 µm)
+     - M5
    * - Aligned output
      - ``out_valid``, ``out_sop``, ``out_bsn[63:0]``, ``out_data[1023:0]``,
        ``out_filler[15:0]``
      - 1,106
      - south, x = 160 to 468 µm, lane order
-   * - Reference
-     - ``ref_valid``, ``ref_sop``, ``ref_bsn[63:0]``
-     - 66
-     - west
+     - M5
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[59:0]``, ``scan_out[59:0]``
+     - 122
+     - west, y = 150 to 80 µm
+     - M4
    * - Control ring
      - ``ring_in_data[15:0]``, ``ring_in_frame``, ``ring_out_data[15:0]``,
        ``ring_out_frame``
      - 34
-     - west
+     - west, y = 66 to 44 µm
+     - M4
    * - Ring clock and resets
      - ``ring_clk``, ``rst_n``, ``ring_rst_n``
      - 3
-     - west
-   * - Test
-     - ``scan_en``, ``test_mode``, ``scan_in[59:0]``, ``scan_out[59:0]``
-     - 122
-     - west
+     - west, with the control ring
+     - M4
+   * - Reference
+     - ``ref_valid``, ``ref_sop``, ``ref_bsn[63:0]``
+     - 66
+     - west, y = 40 to 10 µm
+     - M4
+
+The exact place of every pin is in the block's LEF (section 7).
 
 The bits of each lane's ``rx_bsn`` above TAG_WIDTH (38) are not read, and
 lane words are read only where ``rx_valid`` is high.
@@ -162,58 +174,80 @@ domain.
 6. Timing budgets at the ports
 ==============================
 
-The block's port budgets are listed below for the func mode. Each counts
-from the mean clock arrival at the block's registers, so with the receivers
-and adder chain balanced to the same insertion a budget is the share of the
-period that the chip outside the block may use.
+The block's port budgets are listed below for both modes. Each counts from
+the mean clock arrival at the block's registers, so with the receivers and
+adder chain balanced to the same insertion a budget is the share of the
+period that the chip outside the block may use. Every minimum delay is 0.
 
-============================  ==========  ==========  ==========  ============
-Ports                         Direction   Max delay   Min delay   Clock
-============================  ==========  ==========  ==========  ============
-``rx_*``                      input       470 ps      0           ``clk``
-``ref_*``                     input       330 ps      0           ``clk``
-``out_*``                     output      360 ps      0           ``clk``
-``ring_in_*``                 input       4.0 ns      0           ``ring_clk``
-``ring_out_*``                output      4.0 ns      0           ``ring_clk``
-============================  ==========  ==========  ==========  ============
+============================  ==========  ============  ============  ============
+Ports                         Direction   func max      shift max     Clock
+============================  ==========  ============  ============  ============
+``rx_*``                      input       470 ps        470 ps        ``clk``
+``ref_*``                     input       330 ps        330 ps        ``clk``
+``out_*``                     output      360 ps        360 ps        ``clk``
+``scan_en``, ``test_mode``    input       500 ps        500 ps        ``clk``
+``scan_in``, ``scan_out``     both        100 ps        4.0 ns        ``clk``
+``ring_in_*``                 input       4.0 ns        4.0 ns        ``ring_clk``
+``ring_out_*``                output      4.0 ns        4.0 ns        ``ring_clk``
+============================  ==========  ============  ============  ============
 
-In the shift mode ``scan_in`` and ``scan_out`` are budgeted at 4.0 ns in and
-out on the 10 ns clocks.
+Chain 59 (``scan_in[59]`` and ``scan_out[59]``) belongs to ``ring_clk``. The
+scan ports carry no data in func mode, and their 100 ps there only keeps
+their wires timed. The partitions' own budgets are internal to the block
+and frozen in both versions (specification, section 5.5).
 
 7. Hand-off views
 =================
 
-The views below are built by make from the block's own checkout for every
-level (``bsna_slice``, ``bsna_xbar`` and ``bsna_top``).
+``make handoff`` collects the views below into ``build/handoff`` after a
+``make signoff`` run, one folder for each level (``bsna_slice``,
+``bsna_xbar`` and ``bsna_top``), from the final databases that the
+sign-off runs read. LEVEL stands for the level's name.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 66
+   :widths: 26 12 62
 
-   * - View
+   * - File
      - Format
      - Contents
-   * - Layout
+   * - ``LEVEL.gds``
      - GDS
-     - The routed layout, with the partitions and SRAM abstracts merged at
-       the top.
-   * - Abstract
+     - The routed layout; at the top with the partitions and SRAM
+       abstracts merged. It is the file that the level's sign-off run read,
+       which MANIFEST checks.
+   * - ``LEVEL.lef``
      - LEF
-     - Outline, pins with their layers and edges, and obstructions.
-   * - Timing model
+     - Outline, pins with their layers and places, and obstructions.
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
      - Liberty
-     - One file for each corner (slow, fast and typical), each written with
-       that corner alone loaded.
-   * - Netlist
+     - Timing model at SS, FF and TT, each written with that corner alone
+       loaded. Setup constraints are taken at an input slew of 80 ps and
+       hold constraints at 0 ps, and every data input carries 80 ps as its
+       ``max_transition``.
+   * - ``LEVEL.v``
      - Verilog
-     - The final netlist with scan.
-   * - Parasitics
+     - The final netlist with scan, as sign-off read it.
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - SPEF
-     - One file for each corner, extracted from the final layout.
-   * - Constraints
+     - Sign-off's extraction of the final layout at each corner.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - SDC
-     - One file for each mode (func and shift), with the clocks, case
-       analysis and port budgets.
+     - The constraints of each mode as sign-off's timing resolved them:
+       clocks, case analysis, derates and port budgets, with each budget's
+       reference pin at the level's mean clock arrival.
+   * - ``flat_timing/``
+     - text
+     - The flat timing reports of every mode and corner (section 8), with
+       the netlists and parasitics that they read.
+   * - ``MANIFEST``
+     - text
+     - The commit, each level's sign-off verdict and the databases it read,
+       the files that rest on estimates, and the SHA-256 of every file.
+
+The slice's Liberty views and the top's rest on the SRAM's typical-only
+view at every corner, and the top's on the partitions' views; MANIFEST
+marks them as estimates.
 
 8. Known limits and open items
 ==============================

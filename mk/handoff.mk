@@ -34,9 +34,10 @@ signoff: slice-signoff xbar-signoff
 # fast and typical corners, the netlist that sign-off read, SPEF at each
 # of sign-off's extraction corners (SS, TT, FF) and the constraints of each
 # mode (func, shift) as sign-off's timing resolved them at SS. The
-# partitions' LEF and Liberty are the views that the top was built on; the
+# partitions' LEF and Liberty are the views that the top was built on. The
 # top's own are written by the same script, one corner a session, with the
-# kit's lists named for the flow's own make to expand. The flat timing
+# kit's lists named for the flow's own make to expand, into a folder of
+# their own, so that its netlist does not replace sign-off's. The flat timing
 # reports of the last make flat-timing go into flat_timing. MANIFEST gives
 # the commit, each level's sign-off verdict and the checksum of every file.
 HANDOFF_RESULTS_bsna_slice = $(SLICE_RESULTS)
@@ -74,22 +75,28 @@ handoff: top-abstracts
 	    take $(TOP_VIEWS)/$$file $(HANDOFF)/$$block/$$file; \
 	  done; \
 	done
+	@rm -rf $(HANDOFF)/top_views
 	@for corner in slow fast typical; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/write_views.tcl \
 	    RUN_LOG_NAME_STEM=handoff_views_$$corner VIEW_DESIGN=bsna_top VIEW_CORNER=$$corner \
 	    VIEW_INPUT_SLEW=$(TOP_VIEW_INPUT_SLEW) \
-	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF)/bsna_top \
+	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF)/top_views \
 	    VIEW_SLOW_LIBS='$$(WC_NLDM_LIB_FILES) $$(SRAM_LIB) $(HANDOFF_TOP_LIBS_slow)' \
 	    VIEW_FAST_LIBS='$$(BC_NLDM_LIB_FILES) $$(SRAM_LIB) $(HANDOFF_TOP_LIBS_fast)' \
 	    VIEW_TYPICAL_LIBS='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(HANDOFF_TOP_LIBS_typical)' || exit 1; \
 	done
-	@rm -f $(HANDOFF)/bsna_top/bsna_top_*_insertion.tcl
+	@$(HANDOFF_TAKE); \
+	for file in bsna_top.lef bsna_top_slow.lib bsna_top_fast.lib bsna_top_typical.lib; do \
+	  take $(HANDOFF)/top_views/$$file $(HANDOFF)/bsna_top/$$file; \
+	done
+	@rm -rf $(HANDOFF)/top_views
 	@rm -rf $(HANDOFF)/flat_timing; mkdir -p $(HANDOFF)/flat_timing
 	@$(HANDOFF_TAKE); \
 	take $(CHECKS_BUILD)/flat_timing.rpt $(HANDOFF)/flat_timing/flat_timing.rpt; \
 	take $(CHECKS_BUILD)/flat_timing.csv $(HANDOFF)/flat_timing/flat_timing.csv; \
-	for session in $(notdir $(FLAT_SESSIONS)); do \
-	  take $(FLAT_DIR)/$$session $(HANDOFF)/flat_timing/$$session; \
+	for session in $(basename $(notdir $(FLAT_SESSIONS))); do \
+	  take $(FLAT_DIR)/$$session.tsv $(HANDOFF)/flat_timing/$$session.tsv; \
+	  take $(FLAT_DIR)/$$session.paths $(HANDOFF)/flat_timing/$$session.paths; \
 	done
 	$(PYTHON) flow/checks/manifest.py --folder $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
 	  --levels '$(HANDOFF_LEVELS)' --reports flat_timing --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with uncommitted changes')"

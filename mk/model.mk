@@ -30,7 +30,7 @@ MODEL_FULL  := -e 's/^\(  ENTRY_COUNT *: *\)2;/\18;/' \
 #
 # Generates, compiles and runs one verifier. With no expected error the run
 # must end with no error found. A run with an expected error turns off one
-# decision of the model and must stop on exactly that error, which keeps the
+# or two decisions of the model and must stop on exactly that error, which keeps the
 # counterexample reproducible and shows that the check can fail.
 define model_run
 	@cd $(MODEL_OUT) || exit 1; \

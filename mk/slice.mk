@@ -11,7 +11,6 @@ include $(ROOT)/flow/slice/rtl.mk
 SLICE_BUILD     := $(BUILD)/slice
 SLICE_CONFIG    := $(ROOT)/flow/slice/config.mk
 SLICE_RESULTS   := $(SLICE_BUILD)/results/asap7/bsna_slice/base
-SLICE_LOGS      := $(SLICE_BUILD)/logs/asap7/bsna_slice/base
 SLICE_STAMPS    := $(SLICE_BUILD)/stamps
 SLICE_FLOORPLAN := $(SLICE_BUILD)/floorplan
 SLICE_ORFS       = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD)

@@ -11,7 +11,6 @@ include $(ROOT)/flow/top/rtl.mk
 TOP_BUILD       := $(BUILD)/top
 TOP_CONFIG      := $(ROOT)/flow/top/config.mk
 TOP_RESULTS     := $(TOP_BUILD)/results/asap7/bsna_top/base
-TOP_LOGS        := $(TOP_BUILD)/logs/asap7/bsna_top/base
 TOP_STAMPS      := $(TOP_BUILD)/stamps
 TOP_FLOORPLAN   := $(TOP_BUILD)/floorplan
 TOP_SYNTH_V     := $(TOP_RESULTS)/1_2_yosys.v
@@ -48,7 +47,7 @@ TOP_FINAL_IN    = $(TOP_LAYOUT_IN) flow/top/pre_final_report.tcl \
                   $(wildcard build/slice/results/asap7/bsna_slice/base/6_final.gds \
                              build/xbar/results/asap7/bsna_xbar/base/6_final.gds)
 TOP_ECO_IN      = $(TOP_LAYOUT_IN) flow/top/eco.tcl flow/top/bsna_top.sdc flow/top/clock_eco.tcl \
-                  $(TOP_CLOCK_TCL)
+                  $(TOP_CLOCK_TCL) mk/top.mk
 
 $(TOP_STAMPS)/%.sha: FORCE
 	@$(STAMP) $@ $(TOP_$(shell echo $* | tr a-z A-Z)_IN)
@@ -76,7 +75,7 @@ TOP_BLOCK_RESULTS_bsna_xbar  = build/xbar/results/asap7/bsna_xbar/base
 VIEW_ODB = $(firstword $(wildcard $(TOP_BLOCK_RESULTS_$(1))/6_final.odb) \
                        $(TOP_BLOCK_RESULTS_$(1))/3_place.odb)
 VIEW_IN  = $(call VIEW_ODB,$(1)) $(wildcard $(basename $(call VIEW_ODB,$(1))).spef) \
-           flow/top/write_views.tcl
+           flow/top/write_views.tcl mk/top.mk
 
 TOP_VIEW_LIBS = $(foreach block,bsna_slice bsna_xbar,\
                     $(foreach corner,slow fast typical,build/top/views/$(block)_$(corner).lib) \
@@ -162,8 +161,8 @@ top-final: $(TOP_RESULTS)/6_final.odb
 # Last violations are repaired on the routed database in two rounds of
 # eco.tcl (slew and capacitance, then setup and hold), whose second writes
 # 6_1_fill.odb, and the final report and GDS are made again.
-# The round starts from a final stage made afresh from the routed
-# database, so that it runs once for each routing. The clock ECO comes
+# The first round starts from a final stage made afresh from the routed
+# database, so that the rounds run once for each routing. The clock ECO comes
 # first: it sizes the clock's leaves, gates and block pin drivers to the
 # mean on extracted parasitics and writes 6_final.odb back, and eco.tcl
 # then routes every signal net again, those of the clock included.
@@ -200,13 +199,13 @@ top-timing: $(TOP_RESULTS)/$(STAGE).odb
 	    REPORT_SDC=$(ROOT)/flow/top/bsna_top.sdc REPORT_MODE=$(MODE)
 
 # clk insertion, skew, tree cells and slack of a stage at the slow and the
-# fast corner, one corner a session: CLOCK_STAGE=4_cts or 5_1_grt
-CLOCK_STAGE ?= 5_1_grt
+# fast corner, one corner a session: TOP_CLOCK_STAGE=4_cts or 5_1_grt
+TOP_CLOCK_STAGE ?= 5_1_grt
 .PHONY: top-clock
-top-clock: $(TOP_RESULTS)/$(CLOCK_STAGE).odb
+top-clock: $(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb
 	for corner in slow fast; do \
 	    $(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/top/clock_figures.tcl CORNERS=$$corner \
-	        RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner FIGURES_STAGE=$(CLOCK_STAGE) || exit 1; \
+	        RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE)_$$corner FIGURES_STAGE=$(TOP_CLOCK_STAGE) || exit 1; \
 	done
 
 # The clk distribution's routes and the tree's latencies, from a stage

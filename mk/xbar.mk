@@ -33,7 +33,7 @@ XBAR_PLACE_IN   = $(XBAR_SETTINGS) flow/common/scan_stitch.tcl
 XBAR_CTS_IN     = $(XBAR_SETTINGS) flow/xbar/layout.mk flow/xbar/bsna_xbar.sdc flow/xbar/pre_cts.tcl flow/xbar/post_cts.tcl
 XBAR_GRT_IN     = $(XBAR_CTS_IN)
 XBAR_ROUTE_IN   = $(XBAR_CTS_IN)
-XBAR_ECO_IN     = $(XBAR_CTS_IN) flow/xbar/extract.tcl flow/xbar/eco.tcl
+XBAR_ECO_IN     = $(XBAR_CTS_IN) flow/xbar/extract.tcl flow/xbar/eco.tcl mk/xbar.mk
 
 $(XBAR_STAMPS)/%.sha: FORCE
 	@$(STAMP) $@ $(XBAR_$(shell echo $* | tr a-z A-Z)_IN)
@@ -144,17 +144,17 @@ xbar-ci: $(XBAR_RESULTS)/3_3_place_gp.odb
 	    RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(XBAR_RESULTS)/3_3_place_gp.odb
 
 # Clock insertion and skew at the slow corner and clock-pin slew at the
-# typical one, on a stage's database: CLOCK_STAGE=4_cts, 5_1_grt or 6_final.
+# typical one, on a stage's database: XBAR_CLOCK_STAGE=4_cts, 5_1_grt or 6_final.
 # The final database is read with its extracted parasitics.
-CLOCK_STAGE ?= 6_final
-XBAR_CLOCK_SPEF = $(if $(filter 6_final,$(CLOCK_STAGE)),$(XBAR_RESULTS)/6_final.spef)
+XBAR_CLOCK_STAGE ?= 6_final
+XBAR_CLOCK_SPEF = $(if $(filter 6_final,$(XBAR_CLOCK_STAGE)),$(XBAR_RESULTS)/6_final.spef)
 .PHONY: xbar-clock
-xbar-clock: $(XBAR_RESULTS)/$(CLOCK_STAGE).odb
+xbar-clock: $(XBAR_RESULTS)/$(XBAR_CLOCK_STAGE).odb
 	status=0; \
 	for corner in slow typical; do \
 	    $(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/clock_report.tcl \
-	        RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner CLOCK_CORNER=$$corner \
-	        CLOCK_ODB=$(XBAR_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SPEF=$(XBAR_CLOCK_SPEF) || status=1; \
+	        RUN_LOG_NAME_STEM=clock_$(XBAR_CLOCK_STAGE)_$$corner CLOCK_CORNER=$$corner \
+	        CLOCK_ODB=$(XBAR_RESULTS)/$(XBAR_CLOCK_STAGE).odb CLOCK_SPEF=$(XBAR_CLOCK_SPEF) || status=1; \
 	done; \
 	exit $$status
 

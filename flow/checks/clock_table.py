@@ -9,7 +9,7 @@ import csv
 import math
 import sys
 
-# Targets in ps: the statement of work's 590 ps insertion and 100 ps domain
+# Targets in ps: the specification's 590 ps insertion and 100 ps domain
 # skew, measured derated, and the nominal skew shares of the specification.
 INSERTION_DERATED  = 590.0
 SKEW_PARTITION     = 20.0

@@ -69,22 +69,37 @@ foreach path $input_files {
 }
 puts $file "unannotated\t[llength $missing]\t[lrange $missing 0 4]"
 
+# The worst path of each section and check in full goes to OUT.paths.
+set paths [file rootname $out].paths
+set report [open $paths.part w]
+puts $report "Flat timing paths, $mode mode at $corner"
+foreach path $input_files {
+    puts $report "input $path"
+}
 foreach {section filter} $sections {
     foreach {check delay} {setup max hold min} {
         set worst [worst_path $delay $filter]
         if {[llength $worst] == 0} {
             puts $file "path\t$section\t$check\tnone"
-        } else {
-            lassign $worst slack start end
-            puts $file [format "path\t%s\t%s\t%.1f\t%s\t%s" $section $check $slack $start $end]
+            puts $report "\n$section $check: no path"
+            continue
         }
+        lassign $worst slack start end
+        puts $file [format "path\t%s\t%s\t%.1f\t%s\t%s" $section $check $slack $start $end]
+        sta::redirect_string_begin
+        report_checks -path_delay $delay {*}$filter -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1
+        set text [sta::redirect_string_end]
+        puts $report [format "\n%s %s: %.1f ps\n%s" $section $check $slack $text]
     }
 }
+close $report
 
 puts $file [format "total\tsetup\t%.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $file [format "total\thold\t%.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $file "end"
 close $file
 
-# Only a finished session leaves its file, so a crash leaves none.
+# Only a finished session leaves its files, so a crash leaves none.
+file rename -force $paths.part $paths
 file rename -force $out.part $out

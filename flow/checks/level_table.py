@@ -9,7 +9,7 @@ import csv
 import re
 import sys
 
-# Limits of the statement of work
+# Limits of the specification
 SLVT_SHARE_PCT    = 28.0
 UTILIZATION_PCT   = {"slice": 54.0, "xbar": 50.0}
 CHANNEL_UM        = 12.0

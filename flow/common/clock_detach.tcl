@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_detach.tcl
-# Clock wire estimate and macro clock branches off the tree
+# Macro clock branches off the tree
 # ============================================================================
 
 # Sourced as PRE_CTS_TCL. The tree builder puts macro clock pins and clock
@@ -9,21 +9,9 @@
 # the fast corner the register tree, whose delay is more wire, then arrives
 # 50 ps after the gated registers. Each such branch is taken off its clock
 # net here and hung on the register tree by clock_attach.tcl once the tree
-# is built: every clock gate when CTS_DETACH_GATES is 1, and the clock pins
-# of macros named by CTS_DETACH_MASTERS (through a gate that feeds the pin
-# alone). The instance whose clock pin was taken off carries the net's name
-# in the property bsna_clock_net.
-
-# ----------------------------------------------------------------------------
-# Clock wire estimate
-# ----------------------------------------------------------------------------
-
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on the
-# level's upper layers, so the tree builder is given that layer's figures.
-if {[env_var_exists_and_non_empty CTS_WIRE_LAYER]} {
-    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-    utl::info FLW 9701 "clock detach: clock wires estimated as $::env(CTS_WIRE_LAYER)"
-}
+# is built: the clock pins of macros named by CTS_DETACH_MASTERS, through
+# the gate that feeds each pin alone. The instance whose clock pin was taken
+# off carries the net's name in the property bsna_clock_net.
 
 # ----------------------------------------------------------------------------
 # Macro clock pins
@@ -42,19 +30,6 @@ proc detach_pin {owner} {
     odb::dbStringProperty_create $holder bsna_clock_pin [[$owner getMTerm] getName]
     $owner disconnect
     return 1
-}
-
-# ----------------------------------------------------------------------------
-# Clock gates
-# ----------------------------------------------------------------------------
-
-if {[env_var_equals CTS_DETACH_GATES 1]} {
-    foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} {
-            continue
-        }
-        incr detached [detach_pin [$inst findITerm CLK]]
-    }
 }
 
 if {![env_var_exists_and_non_empty CTS_DETACH_MASTERS]} {

@@ -12,7 +12,7 @@
 # while cell delay doubles from fast to slow, so those leaves were late
 # against the register mean at the fast corner alone, where every port
 # budget's hold is judged. Each branch net whose driver and loads are all
-# buffers of the tree and whose box is wider than CTS_SPLIT_UM is split
+# buffers of the tree and whose box has a half perimeter over CTS_SPLIT_UM is split
 # along its longer side: each half of its loads gets a buffer of the
 # driver's size at its centroid. The tree's dummy loads (inverters among
 # them) stay on the net and do not stop the split. CTS_SPLIT_NETS (a glob)

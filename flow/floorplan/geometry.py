@@ -24,17 +24,12 @@ XBAR_HEIGHT       = 60.0
 XBAR_X0           = 259.0
 XBAR_Y0           = 8.0
 
-# strips and side regions
+# strips
 NORTH_STRIP       = (10.0, 152.0, 618.0, 160.0)
-CHANNEL           = (10.0, 68.0, 618.0, 80.0)
-WEST_REGION       = (10.0, 8.0, 250.0, 68.0)
-EAST_REGION       = (378.0, 8.0, 618.0, 68.0)
 SOUTH_STRIP       = (160.0, 0.0, 468.0, 8.0)
 
-# lane columns inside a slice
-LANE_COLUMN       = 36.0
+# SRAMs inside a slice
 SRAM_WIDTH        = 8.36
-SRAM_HEIGHT       = 33.6
 SRAM_Y0           = 10.0
 
 
@@ -53,7 +48,6 @@ SITE_WIDTH        = 0.054
 ROW_HEIGHT        = 0.27
 M4_PITCH          = 0.048
 M5_PITCH          = 0.048
-M5_OFFSET         = 0.012
 
 # slice core and macro keep-outs
 SLICE_CORE_MARGIN = 0.54

@@ -91,10 +91,9 @@ def pin_groups(die, core):
         groups.append(dict(edge="south", lo=west, hi=east, lane=lane,
                            order="port", ports=["aln_filler", "aln_*"]))
 
-    # Clock in the middle, and the pacer broadcast and the counter port
-    # both centred on it, since the four slices of the row are equally far
-    # from the top's pacer on either side. The counter port takes every
-    # track that the broadcast leaves, so the two groups interleave.
+    # Clock in the middle, with the pacer broadcast and the counter port
+    # centred on it. The counter port takes every track that the broadcast
+    # leaves, so the two groups interleave.
     groups.append(dict(edge="south", lo=middle, hi=middle, order="port", ports=["clk"]))
     groups.append(dict(edge="south", lo=middle - SHARED_SPAN - 0.5, hi=middle + SHARED_SPAN + 0.5,
                        order="port", ports=["rd_valid", "rd_sop", "rd_*"]))

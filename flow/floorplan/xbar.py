@@ -10,7 +10,6 @@ so every lane meets the edge nearest its slice or its output staging."""
 
 import geometry as g
 
-LANES = 16
 DATA_WIDTH = 64
 MAP_WIDTH = 64
 CHAINS = 8

@@ -38,7 +38,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 
 if {$mode eq "func"} {
-    # Functional mode holds scan shift off and every clock gate under its enable.
+    # Functional mode holds scan shift off.
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode keeps test_mode low, so the gates follow their enables.
     set_case_analysis 0 [get_ports test_mode]

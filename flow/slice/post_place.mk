@@ -28,7 +28,6 @@ export CTS_BUF_DISTANCE      = 20
 # cells (CTS_HOLD_CELLS). The other clock gates stay on the tree: hung on
 # it afterwards, a gate with its 29 to 64 flops took 60 to 80 ps, twice a
 # leaf buffer, and overloaded the upper nets.
-export CTS_DETACH_GATES      = 0
 export CTS_DETACH_MASTERS    = fakeregfile_*
 export CTS_MACRO_LEAD        = 5
 export CTS_ATTACH_RADIUS     = 80
@@ -65,7 +64,7 @@ export CTS_HOLD_CELLS        = HB*xp67_ASAP7_75t_*
 # neighbours in a chain on one clock leaf
 export SCAN_RESTITCH         = 1
 
-# Branch nets of the register tree wider than 25 um are split in two
+# Branch nets of the register tree with a half perimeter over 25 um are split in two
 # (flow/common/clock_split.tcl). On the placed slice this took the spread
 # of register arrivals at global route from 83 to 48 ps at the fast
 # corner, and the port registers' lateness from 47 to 16 ps.

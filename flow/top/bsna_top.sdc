@@ -6,7 +6,7 @@
 # Times in ps and capacitances in fF, the units of the ASAP7 Liberty views.
 # SIGNOFF_MODE selects func or shift. The flow reads this file without it
 # and gets the func clocks with scan_en and test_mode left free, so that the
-# shift paths get hold repair as well.
+# scan inputs are timed and the shift paths get hold repair as well.
 
 source /opt/signoff/sdc.tcl
 
@@ -72,9 +72,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# The blocks' views give their pins no slew limit, so the kit's own 320 ps
-# is set for the whole design, and the long nets into the blocks are
-# buffered like any other.
+# The kit's own 320 ps holds for the whole design. The blocks' views add
+# their own 80 ps on every data input.
 set_max_transition 320 [current_design]
 
 # ============================================================================

@@ -395,7 +395,7 @@ foreach tap [concat {*}[dict values $strip_taps] [dict values $compact_taps]] {
 
 
 # The tree builder makes the local trees below the taps and the clock
-# gates, and the ring_clk tree as before. The distribution above is left
+# gates, and the ring_clk tree. The distribution above is left
 # as it stands because only these nets are named. The names go as plain
 # text, because the builder splits them at spaces and keeps any braces.
 set gated {}

@@ -11,8 +11,8 @@
 # corners and routes every signal net again along its guides. Unchanged
 # cells are locked while the new and resized ones are legalized.
 
-# The SDC is read once, because OpenSTA can't replace a port delay that
-# has a reference pin, and the written 6_final.sdc already holds them.
+# The SDC is read once, after the first extraction, because OpenSTA can't
+# replace a port delay that has a reference pin.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set step $::env(ECO_STEP)

@@ -19,7 +19,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The blocks' abstracts obstruct every layer that they use, so straps of a
 # layer stop at a block that uses it: M5 runs only between the blocks, M6
-# crosses the slices but not the crossbar, and M7 to M9 cross everything.
+# crosses the slices but not the crossbar, M7 gives way to the crossbar's
+# own M7 straps, and M8 and M9 cross everything.
 # The M9 straps are the supply pins, where the bumps land. Each pitch of a
 # layer starts with VSS, and the offset places that strap's centre.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}

@@ -100,9 +100,9 @@ needs the Debian package `rumur`.
 | `make sim` | the 12 testbench runs in Verilator |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make model-test` | the Python reference model's scenarios |
-| `make slice-final`, `make xbar-final`, `make top-final` | each level to GDS, stage by stage (`-cts`, `-grt`, `-route`, `-eco` targets too) |
+| `make slice-final`, `make xbar-final`, `make top-eco` | each level to its final GDS, stage by stage (`-cts`, `-grt`, `-route` targets too; `make top-final` is the top before its ECO) |
 | `make signoff` | every level to GDS, `signoff run` whole on each, then the project's own checks (proofs included) and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty (slow, fast, typical), netlist, SPEF and SDC of each level in `build/handoff`, with a MANIFEST (27 files from the levels of slice_12, xbar_06 and top_07) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty (slow, fast, typical), sign-off's netlist, SPEF at SS, TT and FF and SDC of func and shift for each level, and the flat timing reports, in `build/handoff` with a MANIFEST |
 | `make scan-sim`, `make four-state` | scan shift through every chain on the final netlists; the four-state reset check |
 | `make proofs` | the SymbiYosys proofs, each also run on a broken copy that must fail |
 | `make eco-agreement` | the flow's timing of a routed level loaded as its ECO loads it, for comparison with sign-off's |
