@@ -222,9 +222,8 @@ sign-off runs read. LEVEL stands for the level's name.
    * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
      - Liberty
      - Timing model at SS, FF and TT, each written with that corner alone
-       loaded. Setup constraints are taken at an input slew of 80 ps and
-       hold constraints at 0 ps, and every data input carries 80 ps as its
-       ``max_transition``.
+       loaded. Setup and hold constraints are single figures taken at an
+       input slew of 0 ps (section 8).
    * - ``LEVEL.v``
      - Verilog
      - The final netlist with scan, as sign-off read it.

@@ -79,7 +79,6 @@ handoff: top-abstracts
 	@for corner in slow fast typical; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/write_views.tcl \
 	    RUN_LOG_NAME_STEM=handoff_views_$$corner VIEW_DESIGN=bsna_top VIEW_CORNER=$$corner \
-	    VIEW_INPUT_SLEW=$(TOP_VIEW_INPUT_SLEW) \
 	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF)/top_views \
 	    VIEW_SLOW_LIBS='$$(WC_NLDM_LIB_FILES) $$(SRAM_LIB) $(HANDOFF_TOP_LIBS_slow)' \
 	    VIEW_FAST_LIBS='$$(BC_NLDM_LIB_FILES) $$(SRAM_LIB) $(HANDOFF_TOP_LIBS_fast)' \

@@ -84,13 +84,9 @@ TOP_VIEW_LIBS = $(foreach block,bsna_slice bsna_xbar,\
 $(TOP_STAMPS)/view_%.sha: FORCE
 	@$(STAMP) $@ $(call VIEW_IN,$*)
 
-# A view's data inputs are characterized for setup at TOP_VIEW_INPUT_SLEW
-# (ps), which they carry as their slew limit (write_views.tcl).
-TOP_VIEW_INPUT_SLEW ?= 80
 VIEW_WRITE = for corner in slow fast typical; do \
                  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/write_views.tcl \
                      RUN_LOG_NAME_STEM=views_$(1)_$$corner VIEW_DESIGN=$(1) VIEW_CORNER=$$corner \
-                     VIEW_INPUT_SLEW=$(TOP_VIEW_INPUT_SLEW) \
                      VIEW_ODB=$(ROOT)/$(call VIEW_ODB,$(1)) VIEW_DIR=$(TOP_VIEWS) || exit 1; \
              done
 

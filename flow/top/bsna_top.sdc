@@ -72,8 +72,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# The kit's own 320 ps holds for the whole design. The blocks' views add
-# their own 80 ps on every data input.
+# The blocks' views give their pins no slew limit, so the kit's own 320 ps
+# is set for the whole design, and the long nets into the blocks are
+# buffered like any other.
 set_max_transition 320 [current_design]
 
 # ============================================================================

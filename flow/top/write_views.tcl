@@ -70,57 +70,9 @@ if {$stage >= 5 && [file exists $spef]} {
 # Views
 # ----------------------------------------------------------------------------
 
-# The view's setup and hold constraints are scalars, taken at the input
-# slew of this session. With none set, an input was timed at 0 ps, where
-# the slice's hold cell on rd_bsn[1] is fastest: the top read a setup
-# constraint of -50.1 ps, and flat timing of top_09, with 219 ps at the
-# pin, +35.4 ps. Setup is therefore taken at VIEW_INPUT_SLEW (ps) and hold
-# at 0 ps, and every data input of the view carries VIEW_INPUT_SLEW as its
-# max_transition, which the top's repair and sign-off hold it to.
-set input_slew $::env(VIEW_INPUT_SLEW)
-set data_inputs {}
-set data_names  {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] ne "clk"} {
-        lappend data_inputs $port
-        dict set data_names [get_full_name $port] 1
-    }
-}
-set_input_transition -max $input_slew $data_inputs
-set_input_transition -min 0 $data_inputs
-
 file mkdir $folder
-set view $folder/${design}_${corner}.lib
-write_timing_model -library_name ${design}_${corner} -cell_name $design $view.tmp
-
-# max_transition on every data input pin: not on the clock and the supply
-# pins, nor on a bus group, which states its direction too
-set channel [open $view.tmp r]
-set text [read $channel]
-close $channel
-set limited 0
-set lines {}
-set pin ""
-foreach line [split $text "\n"] {
-    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
-        set pin $name
-    } elseif {[regexp {^\s*bus\(} $line]} {
-        set pin ""
-    }
-    lappend lines $line
-    if {[regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $data_names $pin]} {
-        lappend lines "${indent}max_transition : $input_slew;"
-        incr limited
-    }
-}
-set inputs [llength $data_inputs]
-if {$limited != $inputs} {
-    error "write_views.tcl: max_transition on $limited input pins of $view, the block has $inputs data inputs"
-}
-set channel [open $view w]
-puts -nonewline $channel [join $lines "\n"]
-close $channel
-file delete $view.tmp
+write_timing_model -library_name ${design}_${corner} -cell_name $design \
+    $folder/${design}_${corner}.lib
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $folder/$design.lef
