@@ -251,9 +251,11 @@ marks them as estimates.
 8. Known limits and open items
 ==============================
 
-The block is not yet signed off as a whole. The items below are open at
-the figures of the last builds (slice_15, xbar_09 and top_09), and each
-stands in the sign-off's list of pending items with its cause.
+The block is not signed off as a whole. The slice and the crossbar pass
+sign-off, under the release bars too, and the top fails it on one pin. The
+items below are open at the figures of the release build (run record
+release_1), and each stands in the sign-off's list of pending items with
+its cause.
 
 .. list-table::
    :header-rows: 1
@@ -261,23 +263,30 @@ stands in the sign-off's list of pending items with its cause.
 
    * - Item
      - Figure
-   * - Crossbar hold
-     - -4.45 ps at FF on one scan hop inside the crossbar, in func and
-       shift mode.
+   * - Slew at the top
+     - 321.2 ps at SS against 320 ps on one buffer input of the ``rd_word``
+       broadcast, left by the last round of the top's ECO.
    * - Flat setup into slice 3
-     - -38.2 ps at SS on the pacer's ``rd_bsn`` broadcast from the west
-       region, with version 2 of the partition budgets.
+     - -0.8 ps at SS on the pacer's ``rd_bsn`` broadcast from the west
+       units, with version 2 of the partition budgets. The partition views
+       take their constraints at 0 ps input slew (specification, section
+       5.6).
    * - Flat setup at the top
-     - -6.6 ps at SS from ``rx_valid`` into the lane input registers
+     - -0.6 ps at SS from ``rx_valid`` into the lane input registers
        against the 470 ps input budget, seen flat only.
    * - Clock skew
-     - 160.4 ps across the ``clk`` domain derated against 100 ps, and the
-       nominal shares missed inside the slices (60.7 ps), the crossbar
-       (38.9 ps), between partition pins (30.6 ps) and among the top's
-       registers (54.4 ps). The insertion of 510.7 ps derated is within
+     - 152.4 ps across the ``clk`` domain derated against 100 ps, and the
+       nominal shares missed inside the slices (61.6 ps), the crossbar
+       (38.9 ps), between partition pins (37.2 ps) and among the top's
+       registers (48.6 ps). The insertion of 520.7 ps derated is within
        its 590 ps.
 
-The registers that sample and drive the ports are the top's own. Their
-mean clock arrival from ``clk`` is 401.2 ps nominal at SS (421.3 ps
-derated late) in top_09, and the link receivers and the adder chain
-balance to it (section 3).
+The registers that sample and drive the ports are the top's own. The mean
+clock arrival of the top's 3,587 registers from ``clk`` is 417.6 ps nominal
+at SS (438.4 ps derated late) in the release build, and the link receivers
+and the adder chain balance to it (section 3).
+
+The flat timing reports in the hand-off give, for each mode and corner,
+the worst path of each partition, of each partition's boundary in each
+direction and of the top's own paths, read flat with each instance's own
+parasitics from sign-off's extraction.

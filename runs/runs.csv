@@ -92,3 +92,9 @@ xbar_09,bsna_xbar,1423e94 (version 2 budgets),6_final (sign-off),104.7,,-4.5,,0,
 top_09,bsna_top,86b563f (views of slice_15 and xbar_09; version 2; grid and bumps of top_grid_1),5_1_grt,-54.3,,10.0,0,,,,9.17% of M2 to M7; rd_bsn to u_slice3 on global-route estimates
 top_09,bsna_top,86b563f (version 2),7_eco,31.6,,8.4,,0,,,routed +34.2/+2.7; slew round 82 cells (+31.5/-0.7); timing round 89 cells; flat: u_slice3 in -38.2 ps at SS
 top_09,bsna_top,86b563f (version 2),6_final (sign-off),31.6,,8.4,,0,2916.7,,whole sign-off OPEN on levels alone (--record): 28 passed; slack clocks electrical ir pass; ir 1.25%/1.43% at the bumps; DRC and LVS pass; 116.3 mW
+xbar_10,bsna_xbar,1691018 (ECO stages of xbar_09 rerun),6_final (signoff --only slack),105.1,,8.05,,,,,ECO hold round after the reroute: 13 hold buffers; design round before 44.0/6.9 and hold round before 43.3/-4.5 ps
+release_1,bsna_slice,93635b6 (clean clone; version 2),6_final (sign-off),3.55,,5.22,,0,3092.1,19613,make -j2 signoff THREADS=7: SIGNOFF PASS 29 checks; --release PASS; IR 0.35%/0.32%; 20.86 mW; 53.7% utilization
+release_1,bsna_xbar,93635b6 (clean clone; version 2),6_final (sign-off),105.1,,8.05,,0,3171.4,18162,SIGNOFF PASS 28 checks; --release PASS; IR 0.40%/0.45%; 18.66 mW; 49.9% utilization
+release_1,bsna_top,93635b6 (views with an 80 ps input slew limit),4_cts,-87.7,,9.97,,,,, placement buffered 4651 nets with 9053 buffers; global route past 20 overflow rounds; stopped
+release_1,bsna_top,062667f (views at 0 ps; same clone),5_1_grt,11.3,,10.0,0,,,,9 extra rounds; 8.66% of M2 to M7
+release_1,bsna_top,062667f,6_final (sign-off),19.4,,7.34,,0,2858.3,10485,SIGNOFF FAIL: electrical (place3984/A 321.2 ps slew against 320) and record; 28 passed; IR 1.25%/1.43%; 116.9 mW; flat -0.8 ps into u_slice3 and -0.6 ps at the top

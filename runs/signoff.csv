@@ -17,28 +17,28 @@ bsna_slice,wire_length_um,148522
 bsna_top,bench_aligned_gbps,1151.9
 bsna_top,bench_cycles,2649
 bsna_top,bench_latency_cycles,9
-bsna_top,cell_area_um2,2916.73
+bsna_top,cell_area_um2,2858.28
 bsna_top,core_area_um2,99524.4
 bsna_top,die_area_um2,100480
 bsna_top,excepted_endpoints,456
 bsna_top,exceptions,10
-bsna_top,hold_slack_ns,0.00841
+bsna_top,hold_slack_ns,0.007338
 bsna_top,max_delays_ns,0.889
 bsna_top,period_ns,0.889
-bsna_top,power_mw,116.26
-bsna_top,setup_slack_ns,0.031591
+bsna_top,power_mw,116.914
+bsna_top,setup_slack_ns,0.01937
 bsna_top,synth_cells,10485
 bsna_top,timed_endpoints,23776
-bsna_top,wire_length_um,469294
-bsna_xbar,cell_area_um2,3170.44
+bsna_top,wire_length_um,443500
+bsna_xbar,cell_area_um2,3171.38
 bsna_xbar,core_area_um2,6410.91
 bsna_xbar,die_area_um2,6600
 bsna_xbar,excepted_endpoints,0
 bsna_xbar,exceptions,4
-bsna_xbar,hold_slack_ns,-0.00445
+bsna_xbar,hold_slack_ns,0.00805
 bsna_xbar,period_ns,0.889
-bsna_xbar,power_mw,18.6553
-bsna_xbar,setup_slack_ns,0.104739
+bsna_xbar,power_mw,18.6609
+bsna_xbar,setup_slack_ns,0.105077
 bsna_xbar,synth_cells,18162
 bsna_xbar,timed_endpoints,11446
-bsna_xbar,wire_length_um,265223
+bsna_xbar,wire_length_um,265300

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 xbar_10: a hold round after the crossbar's ECO reroute
-=====================================================
+======================================================
 
 xbar_09's whole sign-off run read hold -4.45 ps at FF on one scan hop
 inside the crossbar (``select_q[1][122]`` QN to ``rst_q`` SI), in func and

@@ -11,81 +11,89 @@ OpenROAD-flow-scripts as three levels: the aligner slice (`bsna_slice`,
 placed four times, 8 SRAMs each), the crossbar (`bsna_xbar`) and the top
 (`bsna_top`).
 
+**Release 1.0 is not signed off as a whole.** The slice and the crossbar
+give SIGNOFF PASS, under the release bars too. The top gives SIGNOFF FAIL
+in the release build, on one pin 1.2 ps over the 320 ps slew limit
+(`bsna_top:electrical`, now in `signoff/pending`), so it is at best OPEN,
+and flat timing misses by 0.8 ps. The open items are listed below and in
+`signoff/pending`. Every figure here comes from the release build
+(runs/release_1.rst): `make -j2 signoff THREADS=7` in a fresh clone with an
+empty build folder, the slice and crossbar at commit 93635b6 and the top at
+commit 062667f.
+
 ![Routed top level](doc/images/top_route.png)
 
-*The routed top level (`bsna_top`) of top_09 (runs/top_09_budgets_v2.rst),
-on the views of the routed slice (slice_15) and crossbar (xbar_09). The
-routed crossbar is in doc/images/xbar_route.png and the routed slice in
+*The routed top level (`bsna_top`) of the release build, on the views of
+the routed slice and crossbar. Its congestion map after the tree is
+doc/images/top_congestion.png. The routed crossbar is in
+doc/images/xbar_route.png and the routed slice in
 doc/images/slice_route.png.*
 
 ## Status
 
-Every level is routed to GDS with a whole sign-off run. The slice is
-signed off; the crossbar and the top are **not signed off**. The open
-items stand in `signoff/pending`, each with its figure. The figures below
-come from builds of commit 1423e94 (slice_15, xbar_09) and 86b563f
-(top_09), all with the version 2 budgets, made on this machine from empty
-build folders.
+The results of each level's whole sign-off run in the release build are
+listed below.
 
-- Slice: slice_15 gives SIGNOFF PASS (28 checks): setup +3.6 ps at SS,
-  hold +5.2 ps at FF, static drop 0.35% / 0.32% (runs/budgets_v2.rst).
-  The same flow on version 1 budgets (slice_14) reproduced slice_13's
-  pass exactly.
-- Crossbar: xbar_09 gives SIGNOFF OPEN on slack only: hold -4.45 ps at FF
-  on one scan hop inside it, left by its ECO's slew repair, which has no
-  hold round after rerouting. Its grid now has M5 straps every 1.8 um,
-  and the static drop at its own bench's 18.7 mW fell from 1.04% / 1.16%
-  to 0.40% / 0.45% (runs/xbar_08_grid.rst; xbar_08 passed whole on
-  version 1).
-- Top: top_09 is routed with its ECO, which now sets the flow's dont-use
-  list and repairs in two rounds (it had buffered the pacer's broadcast
-  with delay cells). Its whole sign-off run gives SIGNOFF OPEN on `levels` alone (the crossbar's open run): 28 checks pass, setup +31.6 ps at SS, hold +8.4 ps at FF, static drop 1.25% / 1.43% against 2.2%, DRC and LVS clean, 116.3 mW. The drop is now judged from supply bumps
-  on a 50 um pitch, with a dense M8/M9 mesh and M7 over the crossbar at
-  5.4 um (runs/top_grid_1.rst).
-- Budgets: version 2 is in, the single revision from the flat run of
-  top_09 on version 1 (specification, section 5.5; runs/budgets_v2.rst),
-  with version 1 selectable (`BSNA_BUDGETS=1`). Version 2 gave the slice
-  65 ps of the top's `rd_` budget, because the split charged the clock
-  derate between levels to the slice's side, and the broadcast now misses
-  flat.
-- Flat timing (version 2, func and shift at SS, TT and FF): setup -38.2 ps
-  at SS into `u_slice3` (the pacer's `rd_bsn` from the west region; +7.8
-  ps with version 1), -6.6 ps on the top's own `rx_valid` input, and hold
-  -3.8 ps inside the crossbar; every other check passes.
-- Clocks (flat): insertion 510.7 ps derated passes; skews still miss
-  (inside each slice 60.7 ps, crossbar 38.9, partition pins 30.6, top
-  registers 54.4, domain 160.4 derated). Sign-off's own clocks check
+| Level | Verdict | Setup, SS | Hold, FF | Static drop VDD / VSS | Power | Cells |
+|---|---|---|---|---|---|---|
+| `bsna_slice` | SIGNOFF PASS (29 checks); `--release` PASS | +3.6 ps | +5.2 ps | 0.35% / 0.32% | 20.86 mW | 19,613 synthesized, 53.7% utilization |
+| `bsna_xbar` | SIGNOFF PASS (28 checks); `--release` PASS | +105.1 ps | +8.1 ps | 0.40% / 0.45% | 18.66 mW | 18,162 synthesized, 49.9% utilization |
+| `bsna_top` | SIGNOFF FAIL: electrical (one slew pin) and record (the figures of top_09); 28 checks pass, levels, DRC and LVS included | +19.4 ps | +7.3 ps | 1.25% / 1.43% at the bumps | 116.9 mW | 98,092 in all levels, 19,959 placed at the top |
+
+Open items:
+
+- `bsna_top:electrical`: `place3984/A` on the `rd_word[4]` broadcast has
+  321.2 ps of slew at SS against 320 ps. The top's ECO repairs slew in its
+  first round only, and its second round's sizing, hold cells and full
+  reroute are not checked for slew again. The `record` failure of the same
+  run went away once the top's figures were recorded.
+- Flat timing (`flat_timing`): setup -0.8 ps at SS into `u_slice3` (the
+  pacer's `rd_bsn` broadcast from the west units) and -0.6 ps on the top's
+  own `rx_valid` input; every hold check passes. The partition views time
+  the slice's hold cells at 0 ps input slew, which the top's wires do not
+  give (specification, section 5.6). Views with an 80 ps limit were tried
+  and stopped: they made the top buffer 4,651 nets and congest.
+- Clock skew (`clock_insertion`, `slice_clock_skew`, `xbar_clock_skew`):
+  insertion 520.7 ps derated passes against 590, but skew misses the
+  specification's shares: 60.6 to 61.6 ps inside each slice and 38.9 ps
+  inside the crossbar against 20 nominal, 37.2 ps between partition clock
+  pins and 48.6 ps among the top's registers against 14, and 152.4 ps
+  across the domain derated against 100. Sign-off's own clocks check
   passes at every level.
-- Function: proofs, mutants and coverage as before (`make proofs`;
-  mutants pass at every level with the main benches alone).
-- RTL is frozen at commit 9d67bff (specification, section 10.5).
+
+Closed since the previous builds: the crossbar's hold miss (its ECO now
+runs a hold round after rerouting: +8.1 ps), and with it the top's
+`levels`; the flat miss into `u_slice3` went from -38.2 to -0.8 ps and the
+crossbar's flat hold from -3.8 to +8.1 ps.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | slice +3.6 ps, crossbar +104.7 ps, top +31.6 ps (sign-off); flat -38.2 ps into `u_slice3` | slice_15, xbar_09, top_09 |
-| Hold, FF | met | slice +5.2 ps; crossbar -4.45 ps (one scan hop); top +8.4 ps; flat -3.8 ps (the crossbar's hop) | slice_15, xbar_09, top_09 |
-| Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | slice_15's whole run |
-| Latency, every lane and route | at most 12 cycles, fixed | 9 cycles (`FIGURE latency_cycles`) | slice_15's whole run |
-| Slice size | 18,016 cells planned | 19,613 in sign-off's count, buffers and ties included (18,145 without them in slice_11) | slice_15 |
-| Crossbar size | 15,280 cells planned | 18,162 in sign-off's count (15,280 without its 2,882 buffers and ties) | xbar_09, runs/xbar_01 |
-| Utilization (routed) | slice 54%, crossbar 50% | slice 53.6% (slice_13), crossbar 49.7% (xbar_06) | runs/slice_13, runs/xbar_06; not measured on the version 2 levels |
-| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | top 1.25% / 1.43% fed at the bumps; slice 0.35% / 0.32%; crossbar 0.40% / 0.45% | top_09, slice_15, xbar_09 |
-| Clock insertion | at most 590 ps derated | 510.7 ps | `make clock-report`, top_09 |
-| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | 160.4 ps across the domain derated; 60.7 ps inside a slice, 38.9 crossbar, 30.6 partition pins, 54.4 top registers (misses) | `make clock-report`, top_09 |
-| Clock-pin slew, TT | at most 60 ps | 39.5 ps worst flat | `make clock-report`, top_09 |
-| Top congestion | no overflow | 0 overflow at global route, 9.17% of M2 to M7 | top_09 |
+| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | slice +3.6 ps, crossbar +105.1 ps, top +19.4 ps (sign-off); flat -0.8 ps into `u_slice3`, -0.6 ps at the top | release_1 |
+| Hold, FF | met | slice +5.2 ps, crossbar +8.1 ps, top +7.3 ps; flat +8.1 ps worst | release_1 |
+| Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | release_1, slice |
+| Latency, every lane and route | at most 12 cycles, fixed | 9 cycles (`FIGURE latency_cycles`) | release_1, slice |
+| Slice size | 18,016 cells planned | 19,613 in sign-off's count, buffers and ties included (18,145 logic cells) | release_1 |
+| Crossbar size | 15,280 cells planned | 18,162 in sign-off's count (15,280 logic cells) | release_1 |
+| Utilization (routed) | slice 54%, crossbar 50% | slice 53.7%, crossbar 49.9% | release_1 |
+| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | top 1.25% / 1.43% fed at the bumps; slice 0.35% / 0.32%; crossbar 0.40% / 0.45% | release_1 |
+| Clock insertion | at most 590 ps derated | 520.7 ps | `make clock-report`, release_1 |
+| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | 152.4 ps across the domain derated; 61.6 ps inside a slice, 38.9 crossbar, 37.2 partition pins, 48.6 top registers (misses) | `make clock-report`, release_1 |
+| Clock-pin slew, TT | at most 60 ps | 39.5 ps worst flat | `make clock-report`, release_1 |
+| Top congestion | no overflow | 0 overflow at global route, 8.66% of M2 to M7 | release_1 |
 | Channels between partitions | at most 12 um | 12 um by plan (die 628 by 160 um) | specification, section 6.1 |
-| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | pass at every level in the whole runs | slice_15, xbar_09, top_09 |
-| Flat sign-off in every mode and corner | SIGNOFF PASS | slice PASS; crossbar OPEN (slack); top OPEN (levels) | slice_15, xbar_09, top_09 |
+| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | pass at every level | release_1 |
+| Sign-off in every mode and corner | SIGNOFF PASS | slice PASS, crossbar PASS, top FAIL (one slew pin) | release_1 |
 
-`make scan-sim` on these final netlists passes: 60 chains of 234 to 336
-flops flushed from `scan_in[59:0]` to `scan_out[59:0]` through the top
-(17,194 flops), with the slice's 10 and the crossbar's 8 chains checked
-alone, and a cut chain in a broken copy of the slice found as it must
-be. The level report, `make sram-power` and `make handoff` were not run on
-these builds; their last figures are from slice_12, xbar_06 and top_07.
-`make signoff` as one command was not run from a clean checkout; its
-stages were run one by one as the run records say.
+The project's own checks of the release build: `make scan-sim` passes (60
+chains, 17,194 flops, and a cut chain in a broken copy of the slice found),
+`make four-state` passes, `make proofs` passes (each proof also fails on
+its broken copy), and `make sram-power` passes. `make flat-timing` and
+`make clock-report` fail on the items above. `make level-report` and `make handoff` were still running when this was written.
+
+Budgets: version 2 is the default, the single revision from the flat run
+of top_09 on version 1 (specification, section 5.5; runs/budgets_v2.rst),
+with version 1 selectable (`BSNA_BUDGETS=1`). Both are frozen. RTL is
+frozen at commit 9d67bff (specification, section 10.5).
 
 ## Using the repository
 
@@ -111,9 +119,9 @@ needs the Debian package `rumur`.
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
-commit 8aeb007, with an empty HOME, `.ci/run` passed in 23 minutes on 8
-threads, beside a scan simulation; the later commits add a clock gate model
-to the scan simulation, which CI does not run, and change the README.
+commit 062667f, with an empty HOME, `.ci/run` passed in 24 minutes on 4
+threads, beside the release build; the later commits change only the
+pending list, documents, run records and pictures.
 
 ## Documents
 
