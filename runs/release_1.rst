@@ -125,9 +125,14 @@ four-state checks sram-power proofs CHECKS_FROM=signoff THREADS=7`` and
        shares miss (61.6, 38.9, 37.2, 48.6 ps nominal, 152.4 ps across the
        domain derated)
    * - ``make level-report``
-     - still running when this record was written
+     - PASS: SLVT 8.5% (slice), 18.1% (crossbar) and 3.0% (top) of the
+       cells, utilization 53.7% and 49.9%, channels 9.0 to 11.7 um,
+       latency 9 cycles
    * - ``make handoff``
-     - still running when this record was written
+     - 47 files in build/handoff with their MANIFEST, whose GDS checks
+       against the sign-off runs passed. The MANIFEST names commit dd92977
+       "with uncommitted changes": runs/signoff.csv, written by the
+       ``--record`` runs in the same clone
 
 Flat timing against the builds before this one (version 2 budgets):
 
@@ -157,3 +162,47 @@ new views, so the cause of the better flat figures was not isolated.
 - The release figures come from two commits, as section 1 says, and the
   last two steps of ``make signoff`` were run by hand after the top's
   failure.
+
+4. Flat timing excerpt
+======================
+
+Worst flat slack of each instance, boundary and the top's own paths in
+each mode and corner, from ``build/checks/flat_timing.rpt`` of the release
+build (the full paths are in the hand-off's ``flat_timing`` folder):
+
+.. code-block:: text
+
+   Worst flat slack (ps) by section, mode, corner and check
+
+   section           func SS setup     func SS hold    func TT setup     func TT hold    func FF setup     func FF hold   shift SS setup    shift SS hold   shift TT setup    shift TT hold   shift FF setup    shift FF hold
+   top                        -0.6             25.4            123.6             15.0            187.7              8.4            689.7             29.9            753.9             17.2            790.5              9.7
+   u_slice0                    5.6             31.2            225.9             17.6            330.5              9.8           9116.6             34.5           9336.9             18.5           9441.5             10.5
+   u_slice1                    5.6             31.2            225.9             17.6            330.5              9.8           9116.6             34.5           9336.9             18.5           9441.5             10.5
+   u_slice2                    5.6             31.2            225.9             17.6            330.5              9.8           9116.6             34.5           9336.9             18.5           9441.5             10.5
+   u_slice3                    5.6             31.2            225.9             17.6            330.5              9.8           9116.6             34.5           9336.9             18.5           9441.5             10.5
+   u_xbar                    275.2             29.3            423.2             14.7            503.2              8.1           9480.5             29.3           9606.0             14.7           9677.7              8.1
+   u_slice0 in               319.1             78.0            483.4             41.0            538.9             16.8           5585.9             78.0           5696.1             41.0           5751.4             16.8
+   u_slice0 out              328.1            183.1            465.9            128.7            539.3             93.1           5621.8            183.1           5711.3            128.7           5763.9             93.1
+   u_slice1 in               263.0             78.3            372.6             37.3            441.9             13.7           5478.0             78.3           5585.3             37.3           5654.5             13.7
+   u_slice1 out              217.2            118.8            356.4             75.2            423.5             49.6           5456.5            118.8           5565.7             75.2           5633.0             49.6
+   u_slice2 in                88.5             89.2            283.5             45.8            384.6             20.1           5436.0             89.2           5562.4             45.8           5638.4             20.1
+   u_slice2 out              108.5             89.6            280.3             47.8            366.1             25.3           5347.2             89.6           5489.6             47.8           5577.8             25.3
+   u_slice3 in                -0.8             91.0            182.0             47.4            276.0             21.5           5247.7             91.0           5394.7             47.4           5488.5             21.5
+   u_slice3 out               34.5            152.5            187.8             96.5            271.4             63.5           5255.3            152.5           5397.1             96.5           5480.9             63.5
+   u_xbar in                 243.8             89.6            375.1             47.8            439.3             25.3           5477.2             89.6           5587.8             47.8           5651.8             25.3
+   u_xbar out                 93.4            101.7            245.2             71.2            340.3             54.2           5300.4            101.7           5454.5             71.2           5549.8             54.2
+
+   Inputs
+     build/signoff/bsna_slice/layout/final.v
+     build/signoff/bsna_slice/parasitics/FF.spef
+     build/signoff/bsna_slice/parasitics/SS.spef
+     build/signoff/bsna_slice/parasitics/TT.spef
+     build/signoff/bsna_top/layout/final.v
+     build/signoff/bsna_top/parasitics/FF.spef
+     build/signoff/bsna_top/parasitics/SS.spef
+     build/signoff/bsna_top/parasitics/TT.spef
+     build/signoff/bsna_xbar/layout/final.v
+     build/signoff/bsna_xbar/parasitics/FF.spef
+     build/signoff/bsna_xbar/parasitics/SS.spef
+     build/signoff/bsna_xbar/parasitics/TT.spef
+     flow/top/bsna_top.sdc

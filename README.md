@@ -88,7 +88,9 @@ The project's own checks of the release build: `make scan-sim` passes (60
 chains, 17,194 flops, and a cut chain in a broken copy of the slice found),
 `make four-state` passes, `make proofs` passes (each proof also fails on
 its broken copy), and `make sram-power` passes. `make flat-timing` and
-`make clock-report` fail on the items above. `make level-report` and `make handoff` were still running when this was written.
+`make clock-report` fail on the items above. `make level-report` passes
+(SLVT 8.5%, 18.1% and 3.0% of the cells, channels at most 11.7 um,
+latency 9 cycles), and `make handoff` wrote 47 files with their MANIFEST.
 
 Budgets: version 2 is the default, the single revision from the flat run
 of top_09 on version 1 (specification, section 5.5; runs/budgets_v2.rst),
