@@ -158,7 +158,9 @@ new views, so the cause of the better flat figures was not isolated.
   in this build.
 - The 80 ps views were stopped in global routing, so no routed figure
   exists for them.
-- ``signoff run --release`` of the top was still running when this record was written.
+- ``signoff run --release`` of the top: SIGNOFF FAIL, 29 checks passed,
+  electrical failed (the open slew pin, which the release bars do not
+  accept); its record item passed on the recorded figures.
 - The release figures come from two commits, as section 1 says, and the
   last two steps of ``make signoff`` were run by hand after the top's
   failure.

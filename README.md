@@ -38,7 +38,7 @@ listed below.
 |---|---|---|---|---|---|---|
 | `bsna_slice` | SIGNOFF PASS (29 checks); `--release` PASS | +3.6 ps | +5.2 ps | 0.35% / 0.32% | 20.86 mW | 19,613 synthesized, 53.7% utilization |
 | `bsna_xbar` | SIGNOFF PASS (28 checks); `--release` PASS | +105.1 ps | +8.1 ps | 0.40% / 0.45% | 18.66 mW | 18,162 synthesized, 49.9% utilization |
-| `bsna_top` | SIGNOFF FAIL: electrical (one slew pin) and record (the figures of top_09); 28 checks pass, levels, DRC and LVS included | +19.4 ps | +7.3 ps | 1.25% / 1.43% at the bumps | 116.9 mW | 98,092 in all levels, 19,959 placed at the top |
+| `bsna_top` | SIGNOFF FAIL: electrical (one slew pin) and record (the figures of top_09); 28 checks pass, levels, DRC and LVS included; `--release` FAIL on electrical alone (29 pass) | +19.4 ps | +7.3 ps | 1.25% / 1.43% at the bumps | 116.9 mW | 98,092 in all levels, 19,959 placed at the top |
 
 Open items:
 
