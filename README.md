@@ -121,9 +121,9 @@ needs the Debian package `rumur`.
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
-commit 062667f, with an empty HOME, `.ci/run` passed in 24 minutes on 4
-threads, beside the release build; the later commits change only the
-pending list, documents, run records and pictures.
+commit 6af5e1c, with an empty HOME, `.ci/run` passed in 21 minutes on 4
+threads, beside the top's release run; the later commits change only the
+README and the run record.
 
 ## Documents
 
