@@ -154,9 +154,9 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 
-# Last violations are repaired on the routed database in two rounds of
-# eco.tcl (slew and capacitance, then setup and hold), whose second writes
-# 6_1_fill.odb, and the final report and GDS are made again.
+# Last violations are repaired on the routed database in three rounds of
+# eco.tcl (slew and capacitance, setup and hold, slew and capacitance
+# again), whose third writes 6_1_fill.odb, and the final report and GDS are made again.
 # The first round starts from a final stage made afresh from the routed
 # database, so that the rounds run once for each routing. The clock ECO comes
 # first: it sizes the clock's leaves, gates and block pin drivers to the
@@ -172,7 +172,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha $(TOP_S
 	    $(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/top/clock_eco.tcl RUN_LOG_NAME_STEM=7_clock_eco \
 	        BSNA_SDC_FILE=$(ROOT)/flow/top/bsna_top.sdc || exit 1; \
 	fi
-	for step in design timing; do \
+	for step in design timing slew; do \
 	    $(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$step \
 	        ECO_STEP=$$step BSNA_SDC_FILE=$(ROOT)/flow/top/bsna_top.sdc || exit 1; \
 	done

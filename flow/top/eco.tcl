@@ -3,21 +3,27 @@
 # Repair of the last violations on the routed top
 # ============================================================================
 
-# Run twice through ORFS's run target by 'make top-eco': ECO_STEP=design
-# repairs slew and capacitance on 6_final.odb and writes 6_eco_design.odb,
-# and ECO_STEP=timing repairs setup and hold on that and writes
-# 6_1_fill.odb, from which the final report and the GDS are made once
-# more. Each round times the routed top with extracted parasitics at both
-# corners and routes every signal net again along its guides. Unchanged
-# cells are locked while the new and resized ones are legalized.
+# Run three times through ORFS's run target by 'make top-eco':
+# ECO_STEP=design repairs slew and capacitance on 6_final.odb and writes
+# 6_eco_design.odb, ECO_STEP=timing repairs setup and hold on that and
+# writes 6_eco_timing.odb, and ECO_STEP=slew repairs slew and capacitance
+# once more and writes 6_1_fill.odb, from which the final report and the
+# GDS are made once more. The last round is there because the second
+# round's sizing, hold cells and reroute are not checked for slew: in the
+# release build one pin on the rd_word[4] broadcast came out at 321.2 ps
+# against 320 ps at SS, in this stage's extraction as in sign-off's. Each
+# round times the routed top with extracted parasitics at both corners and
+# routes every signal net again along its guides. Unchanged cells are
+# locked while the new and resized ones are legalized. A round that finds
+# nothing to repair passes its database on as it stands.
 
 # The SDC is read once, after the first extraction, because OpenSTA can't
 # replace a port delay that has a reference pin.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set step $::env(ECO_STEP)
-set eco_in  [dict get {design 6_final timing 6_eco_design} $step]
-set eco_out [dict get {design 6_eco_design timing 6_1_fill} $step]
+set eco_in  [dict get {design 6_final timing 6_eco_design slew 6_eco_timing} $step]
+set eco_out [dict get {design 6_eco_design timing 6_eco_timing slew 6_1_fill} $step]
 read_db $::env(RESULTS_DIR)/$eco_in.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -55,6 +61,7 @@ eco_read_spef
 
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 set setup_before [sta::worst_slack_cmd max]
 set hold_before  [sta::worst_slack_cmd min]
 
@@ -78,8 +85,11 @@ global_route -start_incremental
 # Slew and capacitance are therefore repaired in a round of their own,
 # whose buffers get a margin, and setup and hold are repaired after the
 # next extraction, setup by sizing alone.
+# The margins are in percent of the limits.
 if {$step eq "design"} {
     repair_design -slew_margin 20 -cap_margin 20 -verbose
+} elseif {$step eq "slew"} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
 } else {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering \
         -skip_buffer_removal -skip_gate_cloning -verbose
@@ -144,6 +154,7 @@ write_sdc $::env(RESULTS_DIR)/$eco_out.sdc
 eco_extract
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 utl::info FLW 9902 [format "eco $step: setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
     [sta::time_sta_ui $setup_before] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui $hold_before] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
