@@ -42,5 +42,5 @@ signoff-early: slice-place xbar-place top-synth
 bumps-check:
 	$(PYTHON) flow/floorplan/bumps.py --check signoff/bsna_top.toml
 
-ci: bumps-check model-test four-state signoff-fast slice-ci xbar-ci signoff-early
+ci: bumps-check model-test four-state signoff-fast slice-ci slice-ci-cases xbar-ci signoff-early
 

@@ -123,6 +123,35 @@ slice-ci: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb
 
+# The same checks on the bad inputs of tests/cases (run record slice_07):
+# each check must exit non-zero and print its own failure line on its case,
+# so that a check that crashes or passes fails this target.
+SLICE_CASES = $(SLICE_BUILD)/cases
+define SLICE_CASE_EXPECT
+	$(1) > $(SLICE_CASES)/$(2).log 2>&1; status=$$?; \
+	grep -E "^(CI|FLOORPLAN) FAIL" $(SLICE_CASES)/$(2).log; \
+	if [ $$status -eq 0 ] || ! grep -Eq '$(3)' $(SLICE_CASES)/$(2).log; then \
+	    echo "case $(2): the check did not fail as expected (exit $$status)"; exit 1; \
+	fi; \
+	echo "case $(2): failed as expected"
+endef
+.PHONY: slice-ci-cases
+slice-ci-cases: $(SLICE_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(SLICE_CASES)
+	$(call SLICE_CASE_EXPECT,$(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/ci_checks.tcl \
+	    RUN_LOG_NAME_STEM=case_sdc_missing_port CI_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
+	    CI_SDC=$(ROOT)/tests/cases/slice_sdc_missing_port.sdc,sdc_missing_port,^CI FAIL: SDC .*lane_parity)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/slice_flipped_macro.tcl \
+	    RUN_LOG_NAME_STEM=case_flipped_macro_write CASE_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
+	    CASE_OUT=$(SLICE_CASES)/flipped_macro.odb > $(SLICE_CASES)/flipped_macro_write.log 2>&1
+	$(call SLICE_CASE_EXPECT,$(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=case_flipped_macro CHECK_ODB=$(SLICE_CASES)/flipped_macro.odb,flipped_macro,^FLOORPLAN FAIL: SRAM .*u_sram_even.* is R0)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/slice_cut_supply.tcl \
+	    RUN_LOG_NAME_STEM=case_cut_supply_write CASE_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
+	    CASE_OUT=$(SLICE_CASES)/cut_supply.odb > $(SLICE_CASES)/cut_supply_write.log 2>&1
+	$(call SLICE_CASE_EXPECT,$(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/ci_checks.tcl \
+	    RUN_LOG_NAME_STEM=case_cut_supply CI_ODB=$(SLICE_CASES)/cut_supply.odb CI_SDC=$(CI_SDC),cut_supply,^CI FAIL: supply pin .*/VDD is not on a)
+
 # ----------------------------------------------------------------------------
 # Picture and sign-off
 # ----------------------------------------------------------------------------

@@ -70,3 +70,19 @@ slice (TAG_WIDTH 38), and ci_checks.tcl then stops with the lines below.
    case: _18272_/VDD disconnected
    CI FAIL: supply pin _18272_/VDD is not on a POWER net
    CI CHECKS FAILED: 1 failures
+
+4. The cases in CI
+==================
+
+``make slice-ci-cases`` (part of ``make ci``) runs the three cases above on
+the placed slice: the SDC with a missing port, the unflipped SRAM and the
+cut supply pin. Each check must exit non-zero and print its own failure
+line (``CI FAIL: SDC ... lane_parity``, ``FLOORPLAN FAIL: SRAM ... is R0``,
+``CI FAIL: supply pin .../VDD is not on a POWER net``); otherwise the
+target fails. All three failed as expected on the slice of the working
+build. A scratch copy of the target that expected a line the check does not
+print exited with status 2:
+
+.. code-block:: text
+
+   case sdc_missing_port: the check did not fail as expected (exit 2)
