@@ -133,8 +133,8 @@ run of the top-level testbench.
        across it.
      - serious
      - Crossbar about 110 by 60 µm (1,640 tracks), die about 628 by 157 µm.
-     - Global route of the crossbar with no overflow, congestion map kept in
-       runs/.
+     - Global route of the crossbar with no overflow, congestion map in
+       doc/images (xbar_congestion.png).
    * - R11
      - The outer slices' 520 bits had to move up to 190 µm sideways through
        the 12 µm channel, which has about 578 tracks and also carries the
@@ -142,15 +142,17 @@ run of the top-level testbench.
      - serious
      - Lanes 0 to 3 and 12 to 15 come down the west and east regions and
        enter the crossbar from its sides.
-     - Global route of the top with no overflow, congestion map kept in
-       runs/.
+     - Global route of the top with no overflow, congestion map in
+       doc/images (top_congestion.png).
    * - R12
      - A trunk of 300 ps and 250 ps inside a partition reach 577.5 ps with the
        5% derate, which leaves 12.5 ps of the 590 ps, and the skew had no
        split between the levels.
      - minor
      - Trunk 280 ps and partition 240 ps (546 ps derated, 44 ps left), skew
-       split as 40, 30 and 30 ps.
+       split as 40, 30 and 30 ps. This split of the plan was later replaced
+       by the one derived from the routed partitions' measured insertion
+       (specification, Clock distribution, section 4.1).
      - The project's flat insertion and skew script on the routed design.
    * - R13
      - The SRAMs block M1 to M3, and the crossbar routes signals on M6, so
