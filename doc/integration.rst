@@ -251,11 +251,10 @@ marks them as estimates.
 8. Known limits and open items
 ==============================
 
-The block is not signed off as a whole. The slice and the crossbar pass
-sign-off, under the release bars too, and the top fails it on one pin. The
-items below are open at the figures of the release build (run record
-release_1), and each stands in the sign-off's list of pending items with
-its cause.
+Every level passes sign-off in the release build (run record release_2,
+commit ce59465), and flat timing passes. The items below are open at the
+figures of that build, and the clock items stand in the sign-off's list of
+pending items with their cause.
 
 .. list-table::
    :header-rows: 1
@@ -263,27 +262,27 @@ its cause.
 
    * - Item
      - Figure
-   * - Slew at the top
-     - 321.2 ps at SS against 320 ps on one buffer input of the ``rd_word``
-       broadcast, left by the last round of the top's ECO.
-   * - Flat setup into slice 3
-     - -0.8 ps at SS on the pacer's ``rd_bsn`` broadcast from the west
+   * - Clock skew
+     - 152.6 ps across the ``clk`` domain derated against 100 ps, and the
+       nominal shares missed inside the slices (61.6 ps), the crossbar
+       (38.9 ps), between partition pins (36.7 ps) and among the top's
+       registers (49.5 ps). The insertion of 520.7 ps derated is within
+       its 590 ps.
+   * - Flat margin into slice 3
+     - +1.2 ps at SS on the pacer's ``rd_bsn`` broadcast from the west
        units, with version 2 of the partition budgets. The partition views
        take their constraints at 0 ps input slew (specification, section
-       5.6).
-   * - Flat setup at the top
-     - -0.6 ps at SS from ``rx_valid`` into the lane input registers
-       against the 470 ps input budget, seen flat only.
-   * - Clock skew
-     - 152.4 ps across the ``clk`` domain derated against 100 ps, and the
-       nominal shares missed inside the slices (61.6 ps), the crossbar
-       (38.9 ps), between partition pins (37.2 ps) and among the top's
-       registers (48.6 ps). The insertion of 520.7 ps derated is within
-       its 590 ps.
+       5.6), so the top's own sign-off reads this path better than flat
+       timing does.
+   * - Flat margin at the top's inputs
+     - +1.6 ps at SS from ``rx_valid`` into the lane input registers
+       against the 470 ps input budget. The top's own sign-off reads it
+       about 34 ps better, because the top's registers, from whose mean
+       the budgets count there, are clocked before the partitions'.
 
 The registers that sample and drive the ports are the top's own. The mean
-clock arrival of the top's 3,587 registers from ``clk`` is 417.6 ps nominal
-at SS (438.4 ps derated late) in the release build, and the link receivers
+clock arrival of the top's 3,587 registers from ``clk`` is 416.5 ps nominal
+at SS (437.3 ps derated late) in the release build (release_2), and the link receivers
 and the adder chain balance to it (section 3).
 
 The flat timing reports in the hand-off give, for each mode and corner,

@@ -98,3 +98,8 @@ release_1,bsna_xbar,93635b6 (clean clone; version 2),6_final (sign-off),105.1,,8
 release_1,bsna_top,93635b6 (views with an 80 ps input slew limit),4_cts,-87.7,,9.97,,,,, placement buffered 4651 nets with 9053 buffers; global route past 20 overflow rounds; stopped
 release_1,bsna_top,062667f (views at 0 ps; same clone),5_1_grt,11.3,,10.0,0,,,,9 extra rounds; 8.66% of M2 to M7
 release_1,bsna_top,062667f,6_final (sign-off),19.4,,7.34,,0,2858.3,10485,SIGNOFF FAIL: electrical (place3984/A 321.2 ps slew against 320) and record; 28 passed; IR 1.25%/1.43%; 116.9 mW; flat -0.8 ps into u_slice3 and -0.6 ps at the top
+release_2,bsna_top,release_1 databases + ce59465 (trial in the release_1 clone),6_final (sign-off),20.5,,5.54,,0,2858.4,10485,third ECO round (2 slew buffers) on the release_1 top; SIGNOFF PASS 30 checks in its own output folder
+release_2,bsna_slice,ce59465 (clean clone; version 2),6_final (sign-off),3.55,,5.22,,0,3092.1,19613,make -j2 signoff THREADS=7: SIGNOFF PASS 29 checks; same figures as release_1; IR 0.35%/0.32%; 20.86 mW; 53.7% utilization
+release_2,bsna_xbar,ce59465 (clean clone; version 2),6_final (sign-off),105.1,,8.05,,0,3171.4,18162,SIGNOFF PASS 28 checks; same figures as release_1; IR 0.40%/0.45%; 18.66 mW; 49.9% utilization
+release_2,bsna_top,ce59465 (clean clone),5_1_grt,11.3,,10.0,0,,,,8.66% of M2 to M7
+release_2,bsna_top,ce59465 (clean clone),6_final (sign-off),20.5,,5.54,,0,2858.4,10485,SIGNOFF PASS 30 checks; worst slew 275.4 ps; IR 1.25%/1.43%; 116.9 mW; flat +1.2 ps into u_slice3 and +1.6 ps at the top (PASS); clock report fails on skew
