@@ -40,9 +40,10 @@ build step.
      - ``make handoff THREADS=7`` run by hand in the same clone: 47 files
        and their MANIFEST, which names commit ce59465 with no uncommitted
        change
-   * - after
+   * - 21:55 to 01:38
      - ``signoff run --record`` and then ``signoff run --release`` on each
-       level, each in its own output folder
+       level, each in its own output folder (slice and crossbar beside the
+       top's build, the top's after the hand-off): SIGNOFF PASS in all six
 
 The whole of ``make signoff`` took 3 h 41 min. The slice and crossbar
 databases and sign-off figures are the same as release_1's, bit for bit
@@ -113,6 +114,29 @@ the third round saw and buffered it.
        latency 9 cycles
    * - ``make handoff``
      - 47 files in build/handoff with their MANIFEST (commit ce59465)
+
+After ``make signoff`` and the hand-off, each level was run again with
+``signoff run --record`` and then with ``signoff run --release``, each into
+its own output folder. The ``--record`` runs wrote runs/signoff.csv: the
+slice's and crossbar's figures were unchanged, and the top's moved to this
+build's (setup 0.020481 ns, hold 0.005544 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - ``--record``
+     - ``--release``
+   * - ``bsna_slice``
+     - SIGNOFF PASS, 28 checks (record not judged)
+     - SIGNOFF PASS, 29 checks
+   * - ``bsna_xbar``
+     - SIGNOFF PASS, 27 checks (record not judged)
+     - SIGNOFF PASS, 28 checks
+   * - ``bsna_top``
+     - SIGNOFF PASS, 29 checks (record not judged)
+     - SIGNOFF PASS, 30 checks
 
 Flat setup at SS against release_1: ``u_slice3 in`` from -0.8 to +1.2 ps
 and the top's own from -0.6 to +1.6 ps. The top's only change is the third

@@ -11,20 +11,18 @@ OpenROAD-flow-scripts as three levels: the aligner slice (`bsna_slice`,
 placed four times, 8 SRAMs each), the crossbar (`bsna_xbar`) and the top
 (`bsna_top`).
 
-**Release 1.0 is not signed off as a whole.** The slice and the crossbar
-give SIGNOFF PASS, under the release bars too. The top gives SIGNOFF FAIL
-in the release build, on one pin 1.2 ps over the 320 ps slew limit
-(`bsna_top:electrical`, now in `signoff/pending`), so it is at best OPEN,
-and flat timing misses by 0.8 ps. The open items are listed below and in
-`signoff/pending`. Every figure here comes from the release build
-(runs/release_1.rst): `make -j2 signoff THREADS=7` in a fresh clone with an
-empty build folder, the slice and crossbar at commit 93635b6 and the top at
-commit 062667f.
+**Release 1.0: every level gives SIGNOFF PASS** in one `make -j2 signoff
+THREADS=7` from a clean clone of commit ce59465 with an empty build folder
+(run record runs/release_2.rst), and `signoff run --release` gives SIGNOFF PASS at every level after it.
+Flat timing passes, by 1.2 ps at worst. The project's clock report still
+fails: the clock skew misses the specification's shares at every level
+(pending rows `clock_insertion`, `slice_clock_skew` and `xbar_clock_skew`).
+Every figure below comes from that build, at commit ce59465.
 
 ![Routed top level](doc/images/top_route.png)
 
-*The routed top level (`bsna_top`) of the release build, on the views of
-the routed slice and crossbar. Its congestion map after the tree is
+*The routed top level (`bsna_top`) of the release build (release_2), on
+the views of the routed slice and crossbar. Its congestion map after the tree is
 doc/images/top_congestion.png. The routed crossbar is in
 doc/images/xbar_route.png and the routed slice in
 doc/images/slice_route.png.*
@@ -38,59 +36,61 @@ listed below.
 |---|---|---|---|---|---|---|
 | `bsna_slice` | SIGNOFF PASS (29 checks); `--release` PASS | +3.6 ps | +5.2 ps | 0.35% / 0.32% | 20.86 mW | 19,613 synthesized, 53.7% utilization |
 | `bsna_xbar` | SIGNOFF PASS (28 checks); `--release` PASS | +105.1 ps | +8.1 ps | 0.40% / 0.45% | 18.66 mW | 18,162 synthesized, 49.9% utilization |
-| `bsna_top` | SIGNOFF FAIL: electrical (one slew pin) and record (the figures of top_09); 28 checks pass, levels, DRC and LVS included; `--release` FAIL on electrical alone (29 pass) | +19.4 ps | +7.3 ps | 1.25% / 1.43% at the bumps | 116.9 mW | 98,092 in all levels, 19,959 placed at the top |
+| `bsna_top` | SIGNOFF PASS (30 checks, levels, DRC and LVS included); `--release` PASS | +20.5 ps | +5.5 ps | 1.25% / 1.43% at the bumps | 116.9 mW | 98,092 in all levels, 19,961 placed at the top |
 
 Open items:
 
-- `bsna_top:electrical`: `place3984/A` on the `rd_word[4]` broadcast has
-  321.2 ps of slew at SS against 320 ps. The top's ECO repairs slew in its
-  first round only, and its second round's sizing, hold cells and full
-  reroute are not checked for slew again. The `record` failure of the same
-  run went away once the top's figures were recorded.
-- Flat timing (`flat_timing`): setup -0.8 ps at SS into `u_slice3` (the
-  pacer's `rd_bsn` broadcast from the west units) and -0.6 ps on the top's
-  own `rx_valid` input; every hold check passes. The partition views time
-  the slice's hold cells at 0 ps input slew, which the top's wires do not
-  give (specification, section 5.6). Views with an 80 ps limit were tried
-  and stopped: they made the top buffer 4,651 nets and congest.
 - Clock skew (`clock_insertion`, `slice_clock_skew`, `xbar_clock_skew`):
   insertion 520.7 ps derated passes against 590, but skew misses the
   specification's shares: 60.6 to 61.6 ps inside each slice and 38.9 ps
-  inside the crossbar against 20 nominal, 37.2 ps between partition clock
-  pins and 48.6 ps among the top's registers against 14, and 152.4 ps
-  across the domain derated against 100. Sign-off's own clocks check
-  passes at every level.
+  inside the crossbar against 20 nominal, 36.7 ps between partition clock
+  pins and 49.5 ps among the top's registers against 14, and 152.6 ps
+  across the domain derated against 100. The top's own registers are
+  clocked early: their nominal mean is 416.5 ps, against 448.3 to 485.0 ps
+  in the partitions. Sign-off's own clocks check passes at every level.
+- Flat margin: flat timing passes by 1.2 ps into `u_slice3` (the pacer's
+  `rd_bsn` broadcast) and 1.6 ps at the top's `rx_valid` inputs, less
+  than one reroute moves them. The top's own sign-off reads the input
+  paths 34 ps better than flat timing, because its mean clock arrival,
+  from which the input budgets count, is that of the top's early registers
+  alone (runs/release_2.rst, section 4). The partition views take their
+  constraints at 0 ps input slew (specification, section 5.6).
 
-Closed since the previous builds: the crossbar's hold miss (its ECO now
-runs a hold round after rerouting: +8.1 ps), and with it the top's
-`levels`; the flat miss into `u_slice3` went from -38.2 to -0.8 ps and the
-crossbar's flat hold from -3.8 to +8.1 ps.
+Closed since release_1: the top's slew pin (`bsna_top:electrical`). The
+top's ECO now runs a third round that repairs slew and capacitance after
+the setup and hold round; it buffered 2 nets, and the worst slew is
+275.4 ps against 320. Flat setup went from -0.8 to +1.2 ps into `u_slice3`
+and from -0.6 to +1.6 ps at the top, with no other change to the top.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | slice +3.6 ps, crossbar +105.1 ps, top +19.4 ps (sign-off); flat -0.8 ps into `u_slice3`, -0.6 ps at the top | release_1 |
-| Hold, FF | met | slice +5.2 ps, crossbar +8.1 ps, top +7.3 ps; flat +8.1 ps worst | release_1 |
-| Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | release_1, slice |
-| Latency, every lane and route | at most 12 cycles, fixed | 9 cycles (`FIGURE latency_cycles`) | release_1, slice |
-| Slice size | 18,016 cells planned | 19,613 in sign-off's count, buffers and ties included (18,145 logic cells) | release_1 |
-| Crossbar size | 15,280 cells planned | 18,162 in sign-off's count (15,280 logic cells) | release_1 |
-| Utilization (routed) | slice 54%, crossbar 50% | slice 53.7%, crossbar 49.9% | release_1 |
-| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | top 1.25% / 1.43% fed at the bumps; slice 0.35% / 0.32%; crossbar 0.40% / 0.45% | release_1 |
-| Clock insertion | at most 590 ps derated | 520.7 ps | `make clock-report`, release_1 |
-| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | 152.4 ps across the domain derated; 61.6 ps inside a slice, 38.9 crossbar, 37.2 partition pins, 48.6 top registers (misses) | `make clock-report`, release_1 |
-| Clock-pin slew, TT | at most 60 ps | 39.5 ps worst flat | `make clock-report`, release_1 |
-| Top congestion | no overflow | 0 overflow at global route, 8.66% of M2 to M7 | release_1 |
-| Channels between partitions | at most 12 um | 12 um by plan (die 628 by 160 um) | specification, section 6.1 |
-| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | pass at every level | release_1 |
-| Sign-off in every mode and corner | SIGNOFF PASS | slice PASS, crossbar PASS, top FAIL (one slew pin) | release_1 |
+| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | slice +3.6 ps, crossbar +105.1 ps, top +20.5 ps (sign-off); flat +1.2 ps worst (into `u_slice3`) | release_2 |
+| Hold, FF | met | slice +5.2 ps, crossbar +8.1 ps, top +5.5 ps; flat +8.1 ps worst | release_2 |
+| Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | release_2, slice |
+| Latency, every lane and route | at most 12 cycles, fixed | 9 cycles (`FIGURE latency_cycles`) | release_2, slice |
+| Slice size | 18,016 cells planned | 19,613 in sign-off's count, buffers and ties included (18,145 logic cells) | release_2 |
+| Crossbar size | 15,280 cells planned | 18,162 in sign-off's count (15,280 logic cells) | release_2 |
+| Utilization (routed) | slice 54%, crossbar 50% | slice 53.7%, crossbar 49.9% | release_2 |
+| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | top 1.25% / 1.43% fed at the bumps; slice 0.35% / 0.32%; crossbar 0.40% / 0.45% | release_2 |
+| Slew and capacitance | 320 ps at SS; the Liberty limits | top 275.4 ps worst; no pin over at any level | release_2 |
+| Clock insertion | at most 590 ps derated | 520.7 ps | `make clock-report`, release_2 |
+| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | 152.6 ps across the domain derated; 61.6 ps inside a slice, 38.9 crossbar, 36.7 partition pins, 49.5 top registers (misses) | `make clock-report`, release_2 |
+| Clock-pin slew, TT | at most 60 ps | 39.5 ps worst flat | `make clock-report`, release_2 |
+| Top congestion | no overflow | 0 overflow at global route, 8.66% of M2 to M7 | release_2 |
+| Channels between partitions | at most 12 um | 9.0 to 11.7 um (die 628 by 160 um) | `make level-report`, release_2 |
+| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | pass at every level | release_2 |
+| Sign-off in every mode and corner | SIGNOFF PASS | slice PASS, crossbar PASS, top PASS | release_2 |
 
 The project's own checks of the release build: `make scan-sim` passes (60
 chains, 17,194 flops, and a cut chain in a broken copy of the slice found),
 `make four-state` passes, `make proofs` passes (each proof also fails on
-its broken copy), and `make sram-power` passes. `make flat-timing` and
-`make clock-report` fail on the items above. `make level-report` passes
-(SLVT 8.5%, 18.1% and 3.0% of the cells, channels at most 11.7 um,
-latency 9 cycles), and `make handoff` wrote 47 files with their MANIFEST.
+its broken copy), `make sram-power` passes (worst 1.688 mW of 3.0 mW) and
+`make flat-timing` passes. `make clock-report` fails on the skew shares
+above, which stopped `make signoff` with status 2 before its last step;
+`make handoff` was then run by hand in the same clone and wrote 47 files
+with their MANIFEST (commit ce59465, no uncommitted change). `make
+level-report` passes (SLVT 8.5%, 18.1% and 3.0% of the cells, channels at
+most 11.7 um, latency 9 cycles).
 
 Budgets: version 2 is the default, the single revision from the flat run
 of top_09 on version 1 (specification, section 5.5; runs/budgets_v2.rst),
@@ -121,9 +121,13 @@ needs the Debian package `rumur`.
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
-commit 6af5e1c, with an empty HOME, `.ci/run` passed in 21 minutes on 4
-threads, beside the top's release run; the later commits change only the
-README and the run record.
+commit fd4cd10, with an empty HOME, `.ci/run` passed in 26 minutes on 4
+threads, beside the top's `--release` run; the later commit changes only
+the README and the run record.
+
+`make signoff` stops at the first project check that fails. In the release
+build that was `make clock-report` (the open skew items), so `make
+handoff` was run by hand after it (runs/release_2.rst).
 
 ## Documents
 
