@@ -159,18 +159,27 @@ top-final: $(TOP_RESULTS)/6_final.odb
 # again), whose third writes 6_1_fill.odb, and the final report and GDS are made again.
 # The first round starts from a final stage made afresh from the routed
 # database, so that the rounds run once for each routing. The clock ECO comes
-# first: it sizes the clock's leaves, gates and block pin drivers to the
-# mean on extracted parasitics and writes 6_final.odb back, and eco.tcl
-# then routes every signal net again, those of the clock included.
-# The clock ECO is off: on top_09 it took the block pins from 30.1 to
-# 22.8 ps of spread but the top's registers from 38.3 to 49.6 ps.
-TOP_CLOCK_ECO ?= 0
+# first, on extracted parasitics, and writes 6_final.odb back; eco.tcl then
+# routes every signal net again, those of the clock included. With
+# CLOCK_ECO_MODE=pads it adds or takes out delay cells ahead of each tap
+# and block pin driver, so that every branch comes to the blocks' mean
+# arrival with their insertion (after routing the top's registers came
+# about 40 ps ahead of the blocks' registers, run record clock_skew).
+# CLOCK_ECO_STEP is one delay cell's delay as the tree stage measured it.
+# CLOCK_ECO_MODE=sizes only sizes the clock's leaves, gates and block pin
+# drivers toward the top's registers' mean; on top_09 it took the block
+# pins from 30.1 to 22.8 ps of spread but the top's registers from 38.3 to
+# 49.6 ps, so it is not used.
+TOP_CLOCK_ECO  ?= 1
+CLOCK_ECO_MODE ?= pads
+CLOCK_ECO_STEP ?= 22
 
 $(TOP_STAMPS)/eco.done: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/final.sha
 	$(TOP_LAYOUT) do-finish
 	if [ "$(TOP_CLOCK_ECO)" = 1 ]; then \
 	    $(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/top/clock_eco.tcl RUN_LOG_NAME_STEM=7_clock_eco \
-	        BSNA_SDC_FILE=$(ROOT)/flow/top/bsna_top.sdc || exit 1; \
+	        BSNA_SDC_FILE=$(ROOT)/flow/top/bsna_top.sdc CLOCK_ECO_MODE=$(CLOCK_ECO_MODE) \
+	        CLOCK_ECO_STEP=$(CLOCK_ECO_STEP) || exit 1; \
 	fi
 	for step in design timing slew; do \
 	    $(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$step \

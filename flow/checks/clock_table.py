@@ -87,6 +87,43 @@ def mean(values):
     return sum(values) / len(values)
 
 
+# Parts of each nominal skew figure, for information and not judged: the
+# spread of the late arrivals alone (the tree's balance), and what the
+# early analysis adds, which with the derate off comes from the Liberty
+# views' own early and late delays (their input capacitance ranges). The
+# partition's clock entry shows that part on the branch that all its
+# registers share. Last, the domain figure with every group moved as a
+# whole to the partitions' mean arrival: late arrivals move by 1.05 and
+# early ones by 0.95 times the shift, as the derate scales them. That is an
+# estimate from this layout's arrivals, not a timed layout.
+def parts(rows, by_group, entries, instances, sinks):
+    lines = ["Parts of the nominal skew, for information (not judged)",
+             f"{'group':<10}{'late spread':>13}{'early part':>12}{'entry early part':>18}"
+             f"{'mid mean':>10}"]
+    mids = {}
+    for row in rows:
+        group = row["group"]
+        pins = by_group[group]
+        late = max(pin["nominal_late"] for pin in pins) - min(pin["nominal_late"] for pin in pins)
+        entry = [pin for pin in entries if pin["group"] == group]
+        entry_part = "-" if not entry else \
+            f"{max(pin['nominal_late'] - pin['nominal_early'] for pin in entry):.1f}"
+        mids[group] = mean([(pin["nominal_late"] + pin["nominal_early"]) / 2 for pin in pins])
+        lines.append(f"{group:<10}{late:>13.1f}{row['nominal_skew'] - late:>12.1f}{entry_part:>18}"
+                     f"{mids[group]:>10.1f}")
+    partition_pins = [pin for group in instances for pin in by_group[group]]
+    target = mean([(pin["nominal_late"] + pin["nominal_early"]) / 2 for pin in partition_pins])
+    shift = {group: target - mids[group] for group in mids}
+    aligned = max(pin["late"] + 1.05 * shift[pin["group"]] for pin in sinks) - \
+        min(pin["early"] + 0.95 * shift[pin["group"]] for pin in sinks)
+    lines += ["The late spread is the latest less the earliest late arrival; the early part is",
+              "the rest of the skew figure above. The mid mean is the mean of each pin's late",
+              "and early arrival.",
+              f"Domain skew with every group's mid mean moved to the partitions' {target:.1f} ps,",
+              f"estimated: {aligned:.1f} ps derated"]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slow", required=True)
@@ -176,6 +213,7 @@ def main():
         lines.append(f"  {verdict:<5}{figure:8.1f} ps  (at most {limit:.0f})  {name}")
         if figure > limit:
             problems.append(name)
+    lines += [""] + parts(rows, by_group, entries, instances, sinks)
     lines += ["",
               f"Latest pin, derated: {latest['name']} at {latest['late']:.1f} ps",
               f"Slowest clock pin at {arguments.typical_corner}: {slowest_slew['name']} "
