@@ -106,6 +106,15 @@ if {$mode eq "sizes"} {
     # new delay cells are numbered apart from those of the tree stage
     set ::trim_cells 1000
     set change [pad_round $requests $target $step]
+    # A block pin left within half a cell of the target takes the size of
+    # its driver that brings it nearest, since one block holds a fifth of
+    # the domain's registers.
+    clock_update
+    set drivers {}
+    foreach name [dict keys $::clock_blocks] {
+        lappend drivers [list clk_pin_$name [list block_effective $name] $target]
+    }
+    size_sweep_apart $drivers $::driver_sizes
     set added 0
     set removed 0
     dict for {name count} $change {
@@ -116,8 +125,8 @@ if {$mode eq "sizes"} {
         }
         utl::info FLW 9882 [format "clock_eco: %s %+d delay cells" $name $count]
     }
-    set summary [format "%d delay cells added and %d taken out on %d drivers, %.1f ps a cell" \
-        $added $removed [dict size $change] $step]
+    set summary [format "%d delay cells added and %d taken out on %d drivers, %.1f ps a cell; %d block pin drivers resized" \
+        $added $removed [dict size $change] $step $::trim_sizes]
 } else {
     utl::error FLW 9883 "clock_eco: CLOCK_ECO_MODE is '$mode': use sizes or pads"
 }
