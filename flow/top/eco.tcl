@@ -80,6 +80,108 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
+# The partitions' views take their input constraints at 0 ps input slew
+# (specification, section 5.6), so a slow edge at a partition input costs
+# inside the partition, in its input buffer and hold cells, time that this
+# stage's timing does not see. Flat timing showed about 0.35 ps for each ps
+# of slew at the pin: u_slice3/rd_bsn[30] had 258 ps of slew and +68.3 ps
+# of setup slack in the top's timing, and -20.9 ps flat (run record
+# clock_skew). So each partition input whose setup slack is under
+# pin_slack_factor times its slew has its driver, where that is a buffer,
+# sized up one size at a time until the slew at the pin is at most
+# pin_slew_target or the sizes run out. On these long nets sizing alone
+# leaves most of the slew (258 to 150 ps at BUFx24 on rd_bsn[30]), so a
+# pin still over the target gets a buffer of its own, halfway between the
+# driver and the pin, which drives the pin alone. The timing round then
+# repairs what the larger drivers and the new buffers change.
+set pin_slack_factor 0.75
+set pin_slew_target  60.0
+set pin_buffer       BUFx8_ASAP7_75t_L
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+
+proc pin_slew {pin} {
+    sta::worst_slack_cmd max
+    return [get_property $pin slew_max]
+}
+
+proc pin_buffer_ahead {pin driver number} {
+    set block [ord::get_db_block]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    set to    [$iterm getBBox]
+    set from  [[sta::sta_to_db_pin $driver] getBBox]
+    set x [expr {([$to xMin] + [$to xMax] + [$from xMin] + [$from xMax]) / 4}]
+    set y [expr {([$to yMin] + [$to yMax] + [$from yMin] + [$from yMax]) / 4}]
+    set name   eco_pin_buffer_$number
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $::pin_buffer] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $iterm connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $name
+}
+
+proc sharpen_partition_inputs {} {
+    global pin_slack_factor pin_slew_target buffer_sizes
+    sta::worst_slack_cmd max
+    set pins {}
+    foreach inst [get_cells -quiet {u_slice* u_xbar}] {
+        foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+            set slew  [get_property $pin slew_max]
+            set slack [get_property $pin slack_max]
+            if {$slack eq "INF" || $slack eq ""} {
+                continue
+            }
+            if {$slew > $pin_slew_target && $slack < $pin_slack_factor * $slew} {
+                lappend pins [list $pin $slew $slack]
+            }
+        }
+    }
+    set resized 0
+    set buffered 0
+    set left 0
+    foreach entry $pins {
+        lassign $entry pin slew slack
+        set name   [get_full_name $pin]
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+        set cell   [expr {$driver eq "" ? "" : [get_cells -of_objects $driver]}]
+        set master [expr {$cell eq "" ? "" : [get_property $cell ref_name]}]
+        if {$driver eq ""} {
+            utl::info FLW 9905 [format "eco: %s %.1f ps slew, %.1f ps slack, no driver found; left" $name $slew $slack]
+            incr left
+            continue
+        }
+        set now $slew
+        set what "driver $master"
+        if {[regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
+            set index [lsearch $buffer_sizes $size]
+            while {$now > $pin_slew_target && $index >= 0 && $index + 1 < [llength $buffer_sizes]} {
+                incr index
+                replace_cell [get_full_name $cell] [lindex $buffer_sizes $index]_ASAP7_75t_$flavour
+                set now [pin_slew $pin]
+            }
+            set what "driver [get_full_name $cell] now [get_property $cell ref_name]"
+            incr resized
+        }
+        if {$now > $pin_slew_target} {
+            set buffer [pin_buffer_ahead $pin $driver $buffered]
+            incr buffered
+            set now [pin_slew $pin]
+            append what ", $buffer ahead of the pin (its net not yet routed)"
+        }
+        utl::info FLW 9904 [format "eco: %s from %.1f to %.1f ps slew (%.1f ps slack before); %s" \
+            $name $slew $now $slack $what]
+        if {$now > $pin_slew_target} {
+            incr left
+        }
+    }
+    utl::info FLW 9906 [format "eco: %d partition inputs with less setup slack than %.2f times their slew; %d drivers resized, %d buffers added, %d pins still over %.0f ps" \
+        [llength $pins] $pin_slack_factor $resized $buffered $left $pin_slew_target]
+}
+
 # The resizer keeps the extraction on a net whose driver or loads it only
 # resizes, but judges a net that it creates on wire-load models (EST-0027).
 # Slew and capacitance are therefore repaired in a round of their own,
@@ -88,6 +190,7 @@ global_route -start_incremental
 # The margins are in percent of the limits.
 if {$step eq "design"} {
     repair_design -slew_margin 20 -cap_margin 20 -verbose
+    sharpen_partition_inputs
 } elseif {$step eq "slew"} {
     repair_design -slew_margin 10 -cap_margin 10 -verbose
 } else {
