@@ -92,8 +92,13 @@ global_route -start_incremental
 # pin_slew_target or the sizes run out. On these long nets sizing alone
 # leaves most of the slew (258 to 150 ps at BUFx24 on rd_bsn[30]), so a
 # pin still over the target gets a buffer of its own, halfway between the
-# driver and the pin, which drives the pin alone. The timing round then
-# repairs what the larger drivers and the new buffers change.
+# driver and the pin, which drives the pin alone. It runs in the last
+# round, on the setup and hold round's result: in the first round it picked
+# other pins than the one that then missed. Nothing after it repairs setup
+# or hold: a new buffer lengthens the path it stands on, a larger driver
+# shortens it a little and loads the net ahead of it more, and the views,
+# timed at 0 ps, already take hold inside the partitions at its fastest.
+# Sign-off's figures after routing are the check.
 set pin_slack_factor 0.75
 set pin_slew_target  60.0
 set pin_buffer       BUFx8_ASAP7_75t_L
@@ -190,9 +195,9 @@ proc sharpen_partition_inputs {} {
 # The margins are in percent of the limits.
 if {$step eq "design"} {
     repair_design -slew_margin 20 -cap_margin 20 -verbose
-    sharpen_partition_inputs
 } elseif {$step eq "slew"} {
     repair_design -slew_margin 10 -cap_margin 10 -verbose
+    sharpen_partition_inputs
 } else {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering \
         -skip_buffer_removal -skip_gate_cloning -verbose
