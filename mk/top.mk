@@ -173,6 +173,9 @@ top-final: $(TOP_RESULTS)/6_final.odb
 TOP_CLOCK_ECO  ?= 1
 CLOCK_ECO_MODE ?= pads
 CLOCK_ECO_STEP ?= 22
+# The last round's step on the partition inputs (flow/top/eco.tcl): 1 on,
+# 0 off.
+ECO_PIN_STEP   ?= 1
 
 $(TOP_STAMPS)/eco.done: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/final.sha
 	$(TOP_LAYOUT) do-finish
@@ -183,7 +186,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha $(TOP_S
 	fi
 	for step in design timing slew; do \
 	    $(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$step \
-	        ECO_STEP=$$step BSNA_SDC_FILE=$(ROOT)/flow/top/bsna_top.sdc || exit 1; \
+	        ECO_STEP=$$step ECO_PIN_STEP=$(ECO_PIN_STEP) BSNA_SDC_FILE=$(ROOT)/flow/top/bsna_top.sdc || exit 1; \
 	done
 	$(TOP_LAYOUT) do-6_report do-gds
 	@touch $@

@@ -91,8 +91,11 @@ global_route -start_incremental
 # sized up one size at a time until the slew at the pin is at most
 # pin_slew_target or the sizes run out. On these long nets sizing alone
 # leaves most of the slew (258 to 150 ps at BUFx24 on rd_bsn[30]), so a
-# pin still over the target gets a buffer of its own, halfway between the
-# driver and the pin, which drives the pin alone. It runs in the last
+# pin still over the target gets a buffer of its own beside the pin, which
+# drives the pin alone. Halfway between the driver and the pin, the buffer
+# left 79 ps at u_slice3/rd_flush after routing and flat setup at -0.6 ps
+# (run C of run record clock_skew). ECO_PIN_STEP=0 leaves the step out.
+# It runs in the last
 # round, on the setup and hold round's result: in the first round it picked
 # other pins than the one that then missed. Nothing after it repairs setup
 # or hold: a new buffer lengthens the path it stands on, a larger driver
@@ -109,14 +112,13 @@ proc pin_slew {pin} {
     return [get_property $pin slew_max]
 }
 
-proc pin_buffer_ahead {pin driver number} {
+proc pin_buffer_ahead {pin number} {
     set block [ord::get_db_block]
     set iterm [sta::sta_to_db_pin $pin]
     set net   [$iterm getNet]
     set to    [$iterm getBBox]
-    set from  [[sta::sta_to_db_pin $driver] getBBox]
-    set x [expr {([$to xMin] + [$to xMax] + [$from xMin] + [$from xMax]) / 4}]
-    set y [expr {([$to yMin] + [$to yMax] + [$from yMin] + [$from yMax]) / 4}]
+    set x [expr {([$to xMin] + [$to xMax]) / 2}]
+    set y [expr {([$to yMin] + [$to yMax]) / 2}]
     set name   eco_pin_buffer_$number
     set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $::pin_buffer] $name]
     set output [odb::dbNet_create $block ${name}_net]
@@ -172,7 +174,7 @@ proc sharpen_partition_inputs {} {
             incr resized
         }
         if {$now > $pin_slew_target} {
-            set buffer [pin_buffer_ahead $pin $driver $buffered]
+            set buffer [pin_buffer_ahead $pin $buffered]
             incr buffered
             set now [pin_slew $pin]
             append what ", $buffer ahead of the pin (its net not yet routed)"
@@ -197,7 +199,9 @@ if {$step eq "design"} {
     repair_design -slew_margin 20 -cap_margin 20 -verbose
 } elseif {$step eq "slew"} {
     repair_design -slew_margin 10 -cap_margin 10 -verbose
-    sharpen_partition_inputs
+    if {$::env(ECO_PIN_STEP)} {
+        sharpen_partition_inputs
+    }
 } else {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering \
         -skip_buffer_removal -skip_gate_cloning -verbose
