@@ -91,11 +91,12 @@ global_route -start_incremental
 # sized up one size at a time until the slew at the pin is at most
 # pin_slew_target or the sizes run out. On these long nets sizing alone
 # leaves most of the slew (258 to 150 ps at BUFx24 on rd_bsn[30]), so a
-# pin still over the target gets a buffer of its own beside the pin, which
-# drives the pin alone. Halfway between the driver and the pin, the buffer
-# left 79 ps at u_slice3/rd_flush after routing and flat setup at -0.6 ps
-# (run C of run record clock_skew). ECO_PIN_STEP=0 leaves the step out.
-# It runs in the last
+# pin still over the target gets a buffer of its own, halfway between the
+# driver and the pin, which drives the pin alone. Beside the pin instead,
+# the buffer took 136.0 ps on the slow edge of the long net and flat setup
+# into u_slice3 came to -12.4 ps (run D of run record clock_skew), against
+# -0.6 ps halfway (run C). ECO_PIN_STEP=1 turns the step on; it is off by
+# default, since flat timing still misses with it. It runs in the last
 # round, on the setup and hold round's result: in the first round it picked
 # other pins than the one that then missed. Nothing after it repairs setup
 # or hold: a new buffer lengthens the path it stands on, a larger driver
@@ -112,13 +113,14 @@ proc pin_slew {pin} {
     return [get_property $pin slew_max]
 }
 
-proc pin_buffer_ahead {pin number} {
+proc pin_buffer_ahead {pin driver number} {
     set block [ord::get_db_block]
     set iterm [sta::sta_to_db_pin $pin]
     set net   [$iterm getNet]
     set to    [$iterm getBBox]
-    set x [expr {([$to xMin] + [$to xMax]) / 2}]
-    set y [expr {([$to yMin] + [$to yMax]) / 2}]
+    set from  [[sta::sta_to_db_pin $driver] getBBox]
+    set x [expr {([$to xMin] + [$to xMax] + [$from xMin] + [$from xMax]) / 4}]
+    set y [expr {([$to yMin] + [$to yMax] + [$from yMin] + [$from yMax]) / 4}]
     set name   eco_pin_buffer_$number
     set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $::pin_buffer] $name]
     set output [odb::dbNet_create $block ${name}_net]
@@ -174,7 +176,7 @@ proc sharpen_partition_inputs {} {
             incr resized
         }
         if {$now > $pin_slew_target} {
-            set buffer [pin_buffer_ahead $pin $buffered]
+            set buffer [pin_buffer_ahead $pin $driver $buffered]
             incr buffered
             set now [pin_slew $pin]
             append what ", $buffer ahead of the pin (its net not yet routed)"
