@@ -17,7 +17,10 @@ THREADS=7` from a clean clone of commit ce59465 with an empty build folder
 Flat timing passes, by 1.2 ps at worst. The project's clock report still
 fails: the clock skew misses the specification's shares at every level
 (pending rows `clock_insertion`, `slice_clock_skew` and `xbar_clock_skew`).
-Every figure below comes from that build, at commit ce59465.
+Every figure below comes from that build, at commit ce59465, unless it
+names another run. Later commits add two options to the top's ECO, both
+off by default, so that the default flow runs as at ce59465 (see "Since
+the release").
 
 ![Routed top level](doc/images/top_route.png)
 
@@ -47,7 +50,12 @@ Open items:
   pins and 49.5 ps among the top's registers against 14, and 152.6 ps
   across the domain derated against 100. The top's own registers are
   clocked early: their nominal mean is 416.5 ps, against 448.3 to 485.0 ps
-  in the partitions. Sign-off's own clocks check passes at every level.
+  in the partitions. About 4% of every insertion (17 to 19 ps of each
+  partition's figure) is the kit's early analysis, which the
+  specification's split does not provide for; the slices' late arrivals
+  alone spread 43.5 ps and the crossbar's 19.5 ps (runs/clock_skew.rst,
+  with the attempts on each row). Sign-off's own clocks check passes at
+  every level.
 - Flat margin: flat timing passes by 1.2 ps into `u_slice3` (the pacer's
   `rd_bsn` broadcast) and 1.6 ps at the top's `rx_valid` inputs, less
   than one reroute moves them. The top's own sign-off reads the input
@@ -55,6 +63,20 @@ Open items:
   from which the input budgets count, is that of the top's early registers
   alone (runs/release_2.rst, section 4). The partition views take their
   constraints at 0 ps input slew (specification, section 5.6).
+
+Since the release (runs/clock_skew.rst): the top's ECO can run a clock
+ECO that moves each tap and partition pin onto the partitions' mean arrival
+with delay cells (`TOP_CLOCK_ECO=1`), and a step that sharpens the edge at
+partition inputs whose slack in the top's timing cannot pay for the slew
+that the partition views do not see (`ECO_PIN_STEP=1`). On release_2's
+routed top, with release_2's slice and crossbar, both together gave
+SIGNOFF PASS at the top (30 checks, setup +26.5 ps, hold +9.1 ps; run C,
+commit 21d3f59), partition pins within 5.8 ps (pass), the top's registers
+at 43.6 ps and the domain at 112.9 ps derated, but flat setup into
+`u_slice3` missed by 0.6 ps on `rd_flush` (-20.9 ps with the clock ECO
+alone, -12.4 ps with the step's buffer beside the pin). Both stay off by
+default until flat timing passes with them. The clock report now also
+lists the parts of each skew figure, for information.
 
 Closed since release_1: the top's slew pin (`bsna_top:electrical`). The
 top's ECO now runs a third round that repairs slew and capacitance after
@@ -116,7 +138,7 @@ needs the Debian package `rumur`.
 | `make scan-sim`, `make four-state` | scan shift through every chain on the final netlists; the four-state reset check |
 | `make proofs` | the SymbiYosys proofs, each also run on a broken copy that must fail |
 | `make eco-agreement` | the flow's timing of a routed level loaded as its ECO loads it, for comparison with sign-off's |
-| `make flat-timing`, `make clock-report`, `make level-report`, `make sram-power` | flat timing of all levels with each instance's SPEF at SS, TT and FF; insertion, skew and clock slew; SLVT share, utilization, channels and latency; each SRAM's power from the slice's sign-off run (`CHECKS_FROM=signoff` reads the sign-off runs' netlists and parasitics) |
+| `make flat-timing`, `make clock-report`, `make level-report`, `make sram-power` | flat timing of all levels with each instance's SPEF at SS, TT and FF; insertion, skew and clock slew, with each skew figure's parts for information; SLVT share, utilization, channels and latency; each SRAM's power from the slice's sign-off run (`CHECKS_FROM=signoff` reads the sign-off runs' netlists and parasitics) |
 | `make budget-sides` | each side's time on the worst flat path of every port group, and the delays that balance the sides (the basis of version 2) |
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
