@@ -211,25 +211,25 @@ flat-timing``'s, both on sign-off's parasitics (``CHECKS_FROM=signoff``).
      - PASS, 30
      - PASS, 30
      - PASS, 30
-     - @D_VERDICT@
+     - PASS, 30
    * - Setup SS / hold FF (ps)
      - +20.5 / +5.5
      - +33.5 / +9.0
      - +33.5 / +9.0
      - +26.5 / +9.1
-     - @D_SLACK@
+     - +7.9 / +9.2
    * - Worst slew, SS (ps)
      - 275.4
      - 275.3
      - 275.4
      - 276.5
-     - @D_SLEW@
+     - 276.5
    * - Cells placed at the top
      - 19,961
      - 20,012
      - 20,012
      - 20,018
-     - @D_CELLS@
+     - 20,018
    * - Flat setup, worst (ps)
      - +1.2 into ``u_slice3``
      - -20.9 (``rd_bsn[30]``)

@@ -106,3 +106,4 @@ release_2,bsna_top,ce59465 (clean clone),6_final (sign-off),20.5,,5.54,,0,2858.4
 clock_skew_A,bsna_top,99e1062 (release_2 clone; routed top of release_2),6_final (sign-off),33.5,,9.00,,0,2862.8,10485,clock ECO with delay cells: SIGNOFF PASS 30 checks; flat FAIL -20.9 ps into u_slice3 (rd_bsn[30]); clock report: pins 18.5 ps, top registers 44.2 ps, domain 122.6 ps derated
 clock_skew_B,bsna_top,56ebaff clock ECO given on the command line (copy of the release_2 build),6_final (sign-off),33.5,,9.00,,0,2862.9,10485,delay cells and pin driver sizes: SIGNOFF PASS 30 checks; flat FAIL -20.9 ps into u_slice3; clock report: pins 5.4 ps (pass), top registers 44.2 ps, domain 111.8 ps derated
 clock_skew_C,bsna_top,21d3f59 (release_2 clone),6_final (sign-off),26.5,,9.13,,0,2865.9,10485,B and the partition-input step (buffer halfway): SIGNOFF PASS 30 checks; flat FAIL -0.6 ps into u_slice3 (rd_flush); clock report: pins 5.8 ps (pass), top registers 43.6 ps, domain 112.9 ps derated
+clock_skew_D,bsna_top,57e0cb1 (copy of the release_2 build),6_final (sign-off),7.9,,9.21,,0,2865.9,10485,C with the partition-input buffer beside the pin: SIGNOFF PASS 30 checks; flat FAIL -12.4 ps into u_slice3 (rd_flush); clock report: pins 5.4 ps (pass), top registers 42.9 ps, domain 110.8 ps derated

@@ -143,9 +143,9 @@ needs the Debian package `rumur`.
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
-commit fd4cd10, with an empty HOME, `.ci/run` passed in 26 minutes on 4
-threads, beside the top's `--release` run; the later commit changes only
-the README and the run record.
+commit ea75f52, with an empty HOME, `.ci/run` passed in 24 minutes on 4
+threads, beside a sign-off run of the top; the later commits change only
+documents, run records and the pending rows.
 
 `make signoff` stops at the first project check that fails. In the release
 build that was `make clock-report` (the open skew items), so `make
