@@ -20,6 +20,7 @@
     "rtl/bsna_counter_cdc.sv",
     "rtl/bsna_ring_node.sv",
     "rtl/bsna_out_stage.sv",
+    "rtl/bsna_slice_stage.sv",
     "rtl/bsna_top.sv"
   ],
   "inc": [

@@ -39,6 +39,7 @@
       "rtl/bsna_counter_cdc.sv",
       "rtl/bsna_ring_node.sv",
       "rtl/bsna_out_stage.sv",
+      "rtl/bsna_slice_stage.sv",
       "rtl/bsna_top.sv",
       "tb/bsna_ref.sv",
       "tb/bsna_tb.sv"

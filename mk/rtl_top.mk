@@ -23,6 +23,7 @@ TOP_RTL := \
   $(ROOT)/rtl/bsna_config_cdc.sv \
   $(ROOT)/rtl/bsna_counter_cdc.sv \
   $(ROOT)/rtl/bsna_out_stage.sv \
+  $(ROOT)/rtl/bsna_slice_stage.sv \
   $(ROOT)/rtl/bsna_top.sv
 
 # simulation models of the SRAM macro and the clock gate cell

@@ -197,7 +197,7 @@ module bsna_pacer
     end
   end
 
-  // The crossbar loads map_data four cycles after the switch, so the map is
+  // The crossbar loads map_data five cycles after the switch, so the map is
   // held here and not taken from the captured copy, which a later apply
   // could change inside that window.
   logic map_enable;

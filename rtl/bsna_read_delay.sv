@@ -16,18 +16,19 @@ module bsna_read_delay
   input  logic [BSN_WIDTH-1:0]  rd_bsn,
   input  logic                  map_switch,
 
-  // to output staging (edge t+7)
+  // to output staging (edge t+8)
   output logic                  late_valid,
   output logic                  late_sop,
   output logic [BSN_WIDTH-1:0]  late_bsn,
 
-  // to the crossbar (edge t+5, E6)
+  // to the crossbar (edge t+6, E6)
   output logic                  map_load
 );
 
-  // stages from t+2 to t+7 and from t+2 to t+5
-  localparam int READ_STAGES = 6;
-  localparam int LOAD_STAGES = 4;
+  // stages from t+2 to t+8 and from t+2 to t+6, one each for the register
+  // stage in front of the slices (E2b)
+  localparam int READ_STAGES = 7;
+  localparam int LOAD_STAGES = 5;
 
   // ==========================================================================
   // Valid and start

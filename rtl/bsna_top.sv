@@ -252,6 +252,128 @@ module bsna_top
   );
 
   // ==========================================================================
+  // Register stage in front of each slice (E2b)
+  // ==========================================================================
+
+  // One copy beside each slice's read and counter pins; the crossing of the
+  // die from the pacer and the counter port takes a cycle of its own.
+  logic [SLICES-1:0]              s_rd_valid;
+  logic [SLICES-1:0]              s_rd_sop;
+  logic [SLICES-1:0]              s_rd_flush;
+  logic [SLICES*WORD_WIDTH-1:0]   s_rd_word;
+  logic [SLICES*TAG_WIDTH-1:0]    s_rd_bsn;
+  logic [SLICES-1:0]              s_cnt_req;
+  logic [SLICES*2-1:0]            s_cnt_lane;
+  logic [SLICES*2-1:0]            s_cnt_id;
+  logic [SLICES-1:0]              s_cnt_clear;
+  logic [SLICES-1:0]              s_cnt_ack;
+  logic [SLICES*COUNT_WIDTH-1:0]  s_cnt_data;
+
+  bsna_slice_stage u_slice_stage0 (
+    .clk             (clk),
+    .rd_valid        (rd_valid),
+    .rd_sop          (rd_sop),
+    .rd_flush        (rd_flush),
+    .rd_word         (rd_word),
+    .rd_bsn          (rd_bsn[TAG_WIDTH-1:0]),
+    .slice_rd_valid  (s_rd_valid[0]),
+    .slice_rd_sop    (s_rd_sop[0]),
+    .slice_rd_flush  (s_rd_flush[0]),
+    .slice_rd_word   (s_rd_word[0*WORD_WIDTH +: WORD_WIDTH]),
+    .slice_rd_bsn    (s_rd_bsn[0*TAG_WIDTH +: TAG_WIDTH]),
+    .cnt_req         (cnt_req[0]),
+    .cnt_lane        (cnt_lane),
+    .cnt_id          (cnt_id),
+    .cnt_clear       (cnt_clear),
+    .slice_cnt_req   (s_cnt_req[0]),
+    .slice_cnt_lane  (s_cnt_lane[0*2 +: 2]),
+    .slice_cnt_id    (s_cnt_id[0*2 +: 2]),
+    .slice_cnt_clear (s_cnt_clear[0]),
+    .slice_cnt_ack   (s_cnt_ack[0]),
+    .slice_cnt_data  (s_cnt_data[0*COUNT_WIDTH +: COUNT_WIDTH]),
+    .cnt_ack         (cnt_ack[0]),
+    .cnt_data        (cnt_data[0*COUNT_WIDTH +: COUNT_WIDTH])
+  );
+
+  bsna_slice_stage u_slice_stage1 (
+    .clk             (clk),
+    .rd_valid        (rd_valid),
+    .rd_sop          (rd_sop),
+    .rd_flush        (rd_flush),
+    .rd_word         (rd_word),
+    .rd_bsn          (rd_bsn[TAG_WIDTH-1:0]),
+    .slice_rd_valid  (s_rd_valid[1]),
+    .slice_rd_sop    (s_rd_sop[1]),
+    .slice_rd_flush  (s_rd_flush[1]),
+    .slice_rd_word   (s_rd_word[1*WORD_WIDTH +: WORD_WIDTH]),
+    .slice_rd_bsn    (s_rd_bsn[1*TAG_WIDTH +: TAG_WIDTH]),
+    .cnt_req         (cnt_req[1]),
+    .cnt_lane        (cnt_lane),
+    .cnt_id          (cnt_id),
+    .cnt_clear       (cnt_clear),
+    .slice_cnt_req   (s_cnt_req[1]),
+    .slice_cnt_lane  (s_cnt_lane[1*2 +: 2]),
+    .slice_cnt_id    (s_cnt_id[1*2 +: 2]),
+    .slice_cnt_clear (s_cnt_clear[1]),
+    .slice_cnt_ack   (s_cnt_ack[1]),
+    .slice_cnt_data  (s_cnt_data[1*COUNT_WIDTH +: COUNT_WIDTH]),
+    .cnt_ack         (cnt_ack[1]),
+    .cnt_data        (cnt_data[1*COUNT_WIDTH +: COUNT_WIDTH])
+  );
+
+  bsna_slice_stage u_slice_stage2 (
+    .clk             (clk),
+    .rd_valid        (rd_valid),
+    .rd_sop          (rd_sop),
+    .rd_flush        (rd_flush),
+    .rd_word         (rd_word),
+    .rd_bsn          (rd_bsn[TAG_WIDTH-1:0]),
+    .slice_rd_valid  (s_rd_valid[2]),
+    .slice_rd_sop    (s_rd_sop[2]),
+    .slice_rd_flush  (s_rd_flush[2]),
+    .slice_rd_word   (s_rd_word[2*WORD_WIDTH +: WORD_WIDTH]),
+    .slice_rd_bsn    (s_rd_bsn[2*TAG_WIDTH +: TAG_WIDTH]),
+    .cnt_req         (cnt_req[2]),
+    .cnt_lane        (cnt_lane),
+    .cnt_id          (cnt_id),
+    .cnt_clear       (cnt_clear),
+    .slice_cnt_req   (s_cnt_req[2]),
+    .slice_cnt_lane  (s_cnt_lane[2*2 +: 2]),
+    .slice_cnt_id    (s_cnt_id[2*2 +: 2]),
+    .slice_cnt_clear (s_cnt_clear[2]),
+    .slice_cnt_ack   (s_cnt_ack[2]),
+    .slice_cnt_data  (s_cnt_data[2*COUNT_WIDTH +: COUNT_WIDTH]),
+    .cnt_ack         (cnt_ack[2]),
+    .cnt_data        (cnt_data[2*COUNT_WIDTH +: COUNT_WIDTH])
+  );
+
+  bsna_slice_stage u_slice_stage3 (
+    .clk             (clk),
+    .rd_valid        (rd_valid),
+    .rd_sop          (rd_sop),
+    .rd_flush        (rd_flush),
+    .rd_word         (rd_word),
+    .rd_bsn          (rd_bsn[TAG_WIDTH-1:0]),
+    .slice_rd_valid  (s_rd_valid[3]),
+    .slice_rd_sop    (s_rd_sop[3]),
+    .slice_rd_flush  (s_rd_flush[3]),
+    .slice_rd_word   (s_rd_word[3*WORD_WIDTH +: WORD_WIDTH]),
+    .slice_rd_bsn    (s_rd_bsn[3*TAG_WIDTH +: TAG_WIDTH]),
+    .cnt_req         (cnt_req[3]),
+    .cnt_lane        (cnt_lane),
+    .cnt_id          (cnt_id),
+    .cnt_clear       (cnt_clear),
+    .slice_cnt_req   (s_cnt_req[3]),
+    .slice_cnt_lane  (s_cnt_lane[3*2 +: 2]),
+    .slice_cnt_id    (s_cnt_id[3*2 +: 2]),
+    .slice_cnt_clear (s_cnt_clear[3]),
+    .slice_cnt_ack   (s_cnt_ack[3]),
+    .slice_cnt_data  (s_cnt_data[3*COUNT_WIDTH +: COUNT_WIDTH]),
+    .cnt_ack         (cnt_ack[3]),
+    .cnt_data        (cnt_data[3*COUNT_WIDTH +: COUNT_WIDTH])
+  );
+
+  // ==========================================================================
   // Slices
   // ==========================================================================
 
@@ -270,19 +392,19 @@ module bsna_top
     .lane_eop   (lane_eop[0*SLICE_LANES +: SLICE_LANES]),
     .lane_data  (lane_data[0*SLICE_DATA +: SLICE_DATA]),
     .lane_bsn   (lane_tag[0*SLICE_TAG +: SLICE_TAG]),
-    .rd_valid   (rd_valid),
-    .rd_sop     (rd_sop),
-    .rd_flush   (rd_flush),
-    .rd_word    (rd_word),
-    .rd_bsn     (rd_bsn[TAG_WIDTH-1:0]),
+    .rd_valid   (s_rd_valid[0]),
+    .rd_sop     (s_rd_sop[0]),
+    .rd_flush   (s_rd_flush[0]),
+    .rd_word    (s_rd_word[0*WORD_WIDTH +: WORD_WIDTH]),
+    .rd_bsn     (s_rd_bsn[0*TAG_WIDTH +: TAG_WIDTH]),
     .aln_data   (aln_data[0*SLICE_DATA +: SLICE_DATA]),
     .aln_filler (aln_filler[0*SLICE_LANES +: SLICE_LANES]),
-    .cnt_req    (cnt_req[0]),
-    .cnt_lane   (cnt_lane),
-    .cnt_id     (cnt_id),
-    .cnt_clear  (cnt_clear),
-    .cnt_ack    (cnt_ack[0]),
-    .cnt_data   (cnt_data[0*COUNT_WIDTH +: COUNT_WIDTH])
+    .cnt_req    (s_cnt_req[0]),
+    .cnt_lane   (s_cnt_lane[0*2 +: 2]),
+    .cnt_id     (s_cnt_id[0*2 +: 2]),
+    .cnt_clear  (s_cnt_clear[0]),
+    .cnt_ack    (s_cnt_ack[0]),
+    .cnt_data   (s_cnt_data[0*COUNT_WIDTH +: COUNT_WIDTH])
   );
 
   bsna_slice u_slice1 (
@@ -297,19 +419,19 @@ module bsna_top
     .lane_eop   (lane_eop[1*SLICE_LANES +: SLICE_LANES]),
     .lane_data  (lane_data[1*SLICE_DATA +: SLICE_DATA]),
     .lane_bsn   (lane_tag[1*SLICE_TAG +: SLICE_TAG]),
-    .rd_valid   (rd_valid),
-    .rd_sop     (rd_sop),
-    .rd_flush   (rd_flush),
-    .rd_word    (rd_word),
-    .rd_bsn     (rd_bsn[TAG_WIDTH-1:0]),
+    .rd_valid   (s_rd_valid[1]),
+    .rd_sop     (s_rd_sop[1]),
+    .rd_flush   (s_rd_flush[1]),
+    .rd_word    (s_rd_word[1*WORD_WIDTH +: WORD_WIDTH]),
+    .rd_bsn     (s_rd_bsn[1*TAG_WIDTH +: TAG_WIDTH]),
     .aln_data   (aln_data[1*SLICE_DATA +: SLICE_DATA]),
     .aln_filler (aln_filler[1*SLICE_LANES +: SLICE_LANES]),
-    .cnt_req    (cnt_req[1]),
-    .cnt_lane   (cnt_lane),
-    .cnt_id     (cnt_id),
-    .cnt_clear  (cnt_clear),
-    .cnt_ack    (cnt_ack[1]),
-    .cnt_data   (cnt_data[1*COUNT_WIDTH +: COUNT_WIDTH])
+    .cnt_req    (s_cnt_req[1]),
+    .cnt_lane   (s_cnt_lane[1*2 +: 2]),
+    .cnt_id     (s_cnt_id[1*2 +: 2]),
+    .cnt_clear  (s_cnt_clear[1]),
+    .cnt_ack    (s_cnt_ack[1]),
+    .cnt_data   (s_cnt_data[1*COUNT_WIDTH +: COUNT_WIDTH])
   );
 
   bsna_slice u_slice2 (
@@ -324,19 +446,19 @@ module bsna_top
     .lane_eop   (lane_eop[2*SLICE_LANES +: SLICE_LANES]),
     .lane_data  (lane_data[2*SLICE_DATA +: SLICE_DATA]),
     .lane_bsn   (lane_tag[2*SLICE_TAG +: SLICE_TAG]),
-    .rd_valid   (rd_valid),
-    .rd_sop     (rd_sop),
-    .rd_flush   (rd_flush),
-    .rd_word    (rd_word),
-    .rd_bsn     (rd_bsn[TAG_WIDTH-1:0]),
+    .rd_valid   (s_rd_valid[2]),
+    .rd_sop     (s_rd_sop[2]),
+    .rd_flush   (s_rd_flush[2]),
+    .rd_word    (s_rd_word[2*WORD_WIDTH +: WORD_WIDTH]),
+    .rd_bsn     (s_rd_bsn[2*TAG_WIDTH +: TAG_WIDTH]),
     .aln_data   (aln_data[2*SLICE_DATA +: SLICE_DATA]),
     .aln_filler (aln_filler[2*SLICE_LANES +: SLICE_LANES]),
-    .cnt_req    (cnt_req[2]),
-    .cnt_lane   (cnt_lane),
-    .cnt_id     (cnt_id),
-    .cnt_clear  (cnt_clear),
-    .cnt_ack    (cnt_ack[2]),
-    .cnt_data   (cnt_data[2*COUNT_WIDTH +: COUNT_WIDTH])
+    .cnt_req    (s_cnt_req[2]),
+    .cnt_lane   (s_cnt_lane[2*2 +: 2]),
+    .cnt_id     (s_cnt_id[2*2 +: 2]),
+    .cnt_clear  (s_cnt_clear[2]),
+    .cnt_ack    (s_cnt_ack[2]),
+    .cnt_data   (s_cnt_data[2*COUNT_WIDTH +: COUNT_WIDTH])
   );
 
   bsna_slice u_slice3 (
@@ -351,19 +473,19 @@ module bsna_top
     .lane_eop   (lane_eop[3*SLICE_LANES +: SLICE_LANES]),
     .lane_data  (lane_data[3*SLICE_DATA +: SLICE_DATA]),
     .lane_bsn   (lane_tag[3*SLICE_TAG +: SLICE_TAG]),
-    .rd_valid   (rd_valid),
-    .rd_sop     (rd_sop),
-    .rd_flush   (rd_flush),
-    .rd_word    (rd_word),
-    .rd_bsn     (rd_bsn[TAG_WIDTH-1:0]),
+    .rd_valid   (s_rd_valid[3]),
+    .rd_sop     (s_rd_sop[3]),
+    .rd_flush   (s_rd_flush[3]),
+    .rd_word    (s_rd_word[3*WORD_WIDTH +: WORD_WIDTH]),
+    .rd_bsn     (s_rd_bsn[3*TAG_WIDTH +: TAG_WIDTH]),
     .aln_data   (aln_data[3*SLICE_DATA +: SLICE_DATA]),
     .aln_filler (aln_filler[3*SLICE_LANES +: SLICE_LANES]),
-    .cnt_req    (cnt_req[3]),
-    .cnt_lane   (cnt_lane),
-    .cnt_id     (cnt_id),
-    .cnt_clear  (cnt_clear),
-    .cnt_ack    (cnt_ack[3]),
-    .cnt_data   (cnt_data[3*COUNT_WIDTH +: COUNT_WIDTH])
+    .cnt_req    (s_cnt_req[3]),
+    .cnt_lane   (s_cnt_lane[3*2 +: 2]),
+    .cnt_id     (s_cnt_id[3*2 +: 2]),
+    .cnt_clear  (s_cnt_clear[3]),
+    .cnt_ack    (s_cnt_ack[3]),
+    .cnt_data   (s_cnt_data[3*COUNT_WIDTH +: COUNT_WIDTH])
   );
 
   // ==========================================================================

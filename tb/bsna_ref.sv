@@ -7,8 +7,9 @@
 // and gives the outputs that the design must show after that edge. Stages are
 // counted as in the edge tables of the interface specification: lane words
 // act on the tag table two edges after they are sampled (W3), reads compare
-// three edges after the reference word (E4), and outputs follow E4 by five
-// edges (E9 is visible after edge t+8).
+// four edges after the reference word (E4, behind the pacer and the register
+// stage in front of each slice), and outputs follow E4 by five edges (E9 is
+// visible after edge t+9).
 
 module bsna_ref
   import bsna_pkg::*;
@@ -116,7 +117,7 @@ module bsna_ref
   logic                  read_filler [LANES];
 
   // pipelines
-  read_word_t            read_pipe [3];
+  read_word_t            read_pipe [4];
   lane_words_t           lane_pipe [2];
   out_word_t             out_pipe  [OUT_STAGES];
 
@@ -206,7 +207,7 @@ module bsna_ref
       for (int id = 0; id < 4; id++)
         total[l][id] = 0;
     end
-    for (int s = 0; s < 3; s++)
+    for (int s = 0; s < 4; s++)
       read_pipe[s] = '0;
     for (int s = 0; s < 2; s++)
       lane_pipe[s] = '0;
@@ -231,7 +232,7 @@ module bsna_ref
     logic                  sampled;
 
     // E4: reads see the tag tables as they stand before the edge
-    read   = read_pipe[2];
+    read   = read_pipe[3];
     result = '0;
     moved  = 1'b0;
     flush  = 1'b0;
@@ -376,6 +377,7 @@ module bsna_ref
     out_pipe[0] = result;
 
     // read and lane stages before E4 and W3
+    read_pipe[3] = read_pipe[2];
     read_pipe[2] = read_pipe[1];
     read_pipe[1] = read_pipe[0];
     read_pipe[0] = '0;

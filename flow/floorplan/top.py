@@ -33,6 +33,11 @@ END_LAYERS = ["M5"]
 # lane pins keep clear of the lane column's edges
 COLUMN_INSET = 1.0
 
+# register stage under each slice's read and counter pins
+STAGE_HALF_WIDTH = 11.0
+STAGE_HEIGHT = 6.0
+STAGE_GAP = 0.5
+
 # south edge: shared output ports west of the lanes
 SHARED_SPAN = 12.0
 SHARED_GAP = 2.0
@@ -95,13 +100,27 @@ def regions(core, slots):
     # units get a box near their pins rather than the whole west region.
     west = g.WEST_UNITS
     south = (g.SOUTH_STRIP[0], core[1], g.SOUTH_STRIP[2], xbar["y"])
-    return [
+    units = [
         dict(name="north_strip", box=north, prefixes=["u_lane_inputs.lane_"]),
         dict(name="west_region", box=west,
              prefixes=["u_lane_inputs.reference_", "u_reset.", "u_ring_node.", "u_config_cdc.",
                        "u_counter_cdc.", "u_pacer.", "u_read_delay."]),
         dict(name="south_strip", box=south, prefixes=["u_out_stage."]),
     ]
+
+    # Each slice's register stage stands under its read and counter pins,
+    # which span the middle of the slice's south edge.
+    for slot in slots:
+        if slot["master"] != "bsna_slice":
+            continue
+        index = int(slot["name"][len("u_slice"):])
+        middle = slot["x"] + slot["width"] / 2
+        top = slot["y"] - g.BLOCK_HALO_Y - STAGE_GAP
+        box = (middle - STAGE_HALF_WIDTH, top - STAGE_HEIGHT, middle + STAGE_HALF_WIDTH, top)
+        if box[1] < xbar["y"] + xbar["height"] and box[2] > xbar["x"] and box[0] < xbar["x"] + xbar["width"]:
+            raise ValueError(f"the register stage of {slot['name']} overlaps the crossbar")
+        units.append(dict(name=f"slice_stage{index}", box=box, prefixes=[f"u_slice_stage{index}."]))
+    return units
 
 
 def rx_ports(lane):

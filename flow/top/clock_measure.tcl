@@ -209,7 +209,7 @@ proc clock_arrivals {} {
 
 # the register group of a tap, from its name
 proc tap_group {name} {
-    foreach group {north_strip south_strip west_region} {
+    foreach group {north_strip south_strip west_region slice_stage} {
         if {[string match clk_tap_${group}* $name]} {
             return $group
         }

@@ -16,4 +16,5 @@ TOP_RTL_FILES = bsna_pkg.sv \
                 bsna_pacer.sv \
                 bsna_read_delay.sv \
                 bsna_out_stage.sv \
+                bsna_slice_stage.sv \
                 bsna_top.sv
