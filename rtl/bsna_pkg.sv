@@ -26,7 +26,7 @@ package bsna_pkg;
   // scan chains by level
   localparam int SLICE_CHAINS  = 10;
   localparam int XBAR_CHAINS   = 8;
-  localparam int TOP_CHAINS    = 12;
+  localparam int TOP_CHAINS    = 13;
   localparam int SCAN_CHAINS   = SLICES * SLICE_CHAINS + XBAR_CHAINS + TOP_CHAINS;
 
   // counters

@@ -17,7 +17,7 @@ SLICE_LANES = 4
 DATA_WIDTH = 64
 BSN_WIDTH = 64
 RING_WIDTH = 16
-CHAINS = 60
+CHAINS = 61
 
 # Block origins stay on the top's site and row grid, so that check_placement
 # and the rows beside them line up, and on the M5 tracks in x and the grid

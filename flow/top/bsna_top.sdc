@@ -81,8 +81,8 @@ set_max_transition 320 [current_design]
 # Port budgets
 # ============================================================================
 
-# Scan chain 59 is the ring node's, so its ports belong to ring_clk.
-set ring_chain 59
+# Scan chain 60 is the ring node's, so its ports belong to ring_clk.
+set ring_chain 60
 set main_scan_in  {}
 set main_scan_out {}
 for {set bit 0} {$bit < $ring_chain} {incr bit} {

@@ -72,11 +72,11 @@ export PLACE_DENSITY         = 0.40
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 
-# Bits 48 to 58 are the top's clk chains and bit 59 the ring node's.
-export SCAN_CHAINS       = 12
+# Bits 48 to 59 are the top's clk chains and bit 60 the ring node's.
+export SCAN_CHAINS       = 13
 export SCAN_PORT_BASE    = 48
 export SCAN_MAX_LENGTH   = 350
-export SCAN_CLOCK_CHAINS = ring_clk 59
+export SCAN_CLOCK_CHAINS = ring_clk 60
 # The slice row separates the north strip from the units below it, and no
 # chain crosses it.
 export SCAN_BANDS        = 77.0
