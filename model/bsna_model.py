@@ -55,9 +55,12 @@ STATUS_RING_RESET    = 0x8
 DEPTH_RESET    = 4
 IDENTITY_MAP   = tuple(range(LANES))
 
-# The slice samples cnt_req one edge after the top drives it and answers one
-# edge later, so the count is read two edges after the main capture.
-COUNTER_READ_EDGES = 2
+# cnt_req reaches the slice through the register stage in front of it, so
+# the slice samples it two edges after the counter port drives it and reads
+# the count at the edge after that. The answer returns through the same
+# stage, and the counter port takes it two edges after the read.
+COUNTER_READ_EDGES   = 3
+COUNTER_ANSWER_EDGES = 2
 
 
 # ============================================================================
@@ -161,7 +164,7 @@ class BsnaModel:
     step() takes the clk-domain inputs sampled at one clk edge and returns
     the outputs sampled at that same edge, which earlier edges drove. A
     reference start word given to step() number t therefore shows as out_sop
-    in the result of step() number t + 9. ring_step() does the same for one
+    in the result of step() number t + 10. ring_step() does the same for one
     ring_clk edge. The caller interleaves the two in time order.
 
     The crossing is modelled by two delays. capture_clk is the number of clk
@@ -232,6 +235,7 @@ class BsnaModel:
         self.last_read_bsn = None
 
         # read pipeline
+        self.e2b = None
         self.e3 = None
         self.e4 = None
         self.e5 = None
@@ -413,8 +417,9 @@ class BsnaModel:
         self.w2 = self.w1
         self.w1 = self._sample_lanes(inputs)
 
-        # pacer and reference input
-        self.e3 = self.pacer_out
+        # pacer, stage in front of the slices and reference input
+        self.e3 = self.e2b
+        self.e2b = self.pacer_out
         self.pacer_out = self._pacer()
         self.ref_reg = (1 if inputs.get("ref_valid", 0) else 0,
                         1 if inputs.get("ref_sop", 0) else 0,
@@ -569,10 +574,15 @@ class BsnaModel:
                     counts[counter_id] = min(counts[counter_id] + increment, COUNT_MAX)
 
         if reading:
-            self.counter_log.append({"edge": self.edge, "lane": read_lane, "id": read_id,
+            active["value"] = value
+            self.counter_log.append({"edge": self.edge, "capture": active["capture"],
+                                     "lane": read_lane, "id": read_id,
                                      "clear": active["clear"], "value": value})
+
+        # answer at the counter port
+        if active is not None and active["answer_edge"] == self.edge:
             if not active["discard"]:
-                self.counter_answer = {"value": value, "age": 0}
+                self.counter_answer = {"value": active["value"], "age": 0}
             self.counter_active = None
 
     def _capture(self):
@@ -587,15 +597,20 @@ class BsnaModel:
 
         request = self.counter_request
         if request is not None and request["age"] >= self.capture_clk and self.counter_active is None:
+            read_edge = self.edge + COUNTER_READ_EDGES
             self.counter_active = {"lane": request["lane"], "id": request["id"],
                                    "clear": request["clear"], "discard": False,
-                                   "read_edge": self.edge + COUNTER_READ_EDGES,
+                                   "capture": self.edge,
+                                   "read_edge": read_edge,
+                                   "answer_edge": read_edge + COUNTER_ANSWER_EDGES,
                                    "request": request}
             self.counter_request = None
 
     def _requeue_counter(self):
         # A main reset returns a captured but unanswered request to the
         # handshake, which still holds it, so it is answered after the reset.
+        # That includes a request whose count the slice has already read but
+        # whose answer is still in the stage in front of the counter port.
         active = self.counter_active
         if active is None:
             return

@@ -32,6 +32,9 @@ SHIFT_8 = tuple((j + 8) % LANES for j in range(LANES))
 REVERSED = tuple(LANES - 1 - j for j in range(LANES))
 BROADCAST_5 = tuple([5] * LANES)
 
+# edges from a reference start word to its out_sop
+LATENCY = 10
+
 
 # ============================================================================
 # Helpers
@@ -49,16 +52,20 @@ def reference_run(bench, first_bsn, count, lead=40):
     return start
 
 
+def last_on_time_edge(bench, bsn, depth):
+    return bench.stimulus.ref_start(bsn + depth) + 1
+
+
 def last_on_time(depth):
-    return 32 * depth
+    return 32 * depth + 1
 
 
 def largest_lag(depth):
-    return 32 * depth - 31
+    return 32 * depth - 30
 
 
 def largest_lead(depth):
-    return 32 * (7 - depth) - 1
+    return 32 * (7 - depth) - 2
 
 
 class AlignerCase(unittest.TestCase):
@@ -93,7 +100,7 @@ class AlignerCase(unittest.TestCase):
 
 class ReadPath(AlignerCase):
 
-    def test_in_order_latency_9(self):
+    def test_in_order_latency_10(self):
         bench = started()
         bench.configure(depth=4)
         start = reference_run(bench, 1000, 16)
@@ -102,11 +109,11 @@ class ReadPath(AlignerCase):
         bench.run_to(start + 16 * 32 + 20)
         self.assertClean(bench)
 
-        # one block for each reference block, r = ref BSN - 4, at latency 9
+        # one block for each reference block, r = ref BSN - 4, at latency 10
         blocks = bench.recorder.blocks
         self.assertEqual([block["bsn"] for block in blocks], list(range(996, 1012)))
         for block in blocks:
-            self.assertEqual(block["edge"] - bench.stimulus.ref_start(block["bsn"] + 4), 9)
+            self.assertEqual(block["edge"] - bench.stimulus.ref_start(block["bsn"] + 4), LATENCY)
             self.assertEqual(len(block["data"]), 32)
         for bsn in range(996, 1001):
             for lane in range(LANES):
@@ -121,7 +128,7 @@ class ReadPath(AlignerCase):
         bench.configure(depth=4)
         start = reference_run(bench, 2, 6)
         for lane in range(LANES):
-            bench.stimulus.stream(lane, (1 << 64) - 1, 3, start + 1)
+            bench.stimulus.stream(lane, (1 << 64) - 1, 3, start + 2)
         bench.run_to(start + 6 * 32 + 20)
         self.assertClean(bench)
         self.assertEqual([block["bsn"] for block in bench.recorder.blocks],
@@ -151,8 +158,8 @@ class ReadPath(AlignerCase):
                 seen.append(bench.model.edge)
         self.assertClean(bench)
 
-        # exactly 32 read words, each sampled 9 edges after its reference word
-        self.assertEqual(seen, [edge + 9 for edge in edges[:32]])
+        # exactly 32 read words, each sampled 10 edges after its reference word
+        self.assertEqual(seen, [edge + LATENCY for edge in edges[:32]])
         self.assertEqual(len(bench.recorder.blocks), 1)
         self.assertEqual(bench.recorder.blocks[0]["bsn"], 498)
 
@@ -169,7 +176,7 @@ class ReadPath(AlignerCase):
         bench.run_to(start + 420)
         self.assertClean(bench)
         for block in bench.recorder.blocks:
-            ref_edge = block["edge"] - 9
+            ref_edge = block["edge"] - LATENCY
             ref_bsn = 10000 + ref_edge - start
             depth = 5 if ref_edge >= capture else 2
             self.assertEqual(block["bsn"], ref_bsn - depth, f"reference word at edge {ref_edge}")
@@ -194,7 +201,7 @@ class Timeliness(AlignerCase):
         count = depth + 8
         start = reference_run(bench, first, count)
         block = first + 2
-        deadline = bench.stimulus.ref_start(block + depth)
+        deadline = last_on_time_edge(bench, block, depth)
         t_block = bench.stimulus.ref_start(block)
         self.assertEqual(deadline, t_block + last_on_time(depth))
         stimulus = bench.stimulus
@@ -261,7 +268,7 @@ class SlotRules(AlignerCase):
         count = depth + 8
         reference_run(bench, first, count)
         block = first + 2
-        deadline = bench.stimulus.ref_start(block + depth)
+        deadline = last_on_time_edge(bench, block, depth)
         stimulus = bench.stimulus
 
         # whole and truncated copies right after an original at the deadline
@@ -291,7 +298,7 @@ class SlotRules(AlignerCase):
         reference_run(bench, first, 14)
         block = first + 3
         t_block = bench.stimulus.ref_start(block)
-        deadline = bench.stimulus.ref_start(block + 4)
+        deadline = last_on_time_edge(bench, block, 4)
         stimulus = bench.stimulus
 
         # link breaks off after 10 words and sends the whole block again
@@ -355,7 +362,7 @@ class SlotRules(AlignerCase):
         count = depth + 8
         reference_run(bench, first, count)
         block = first + 2
-        deadline = bench.stimulus.ref_start(block + depth)
+        deadline = last_on_time_edge(bench, block, depth)
         stimulus = bench.stimulus
 
         # copies right after the 10th word, the last on time and one late
@@ -483,7 +490,7 @@ class Flush(AlignerCase):
         # blocks 100 to 107 on lane 0, then the lane stops
         start = reference_run(bench, 100, 11)
         for bsn in range(100, 108):
-            stimulus.block(0, bsn, stimulus.ref_start(bsn) + 1)
+            stimulus.block(0, bsn, stimulus.ref_start(bsn) + 2)
 
         # the next start word carries 111 + 2^TAG_WIDTH instead of 111
         jump = start + 11 * 32
@@ -491,7 +498,7 @@ class Flush(AlignerCase):
         bench.run_to(jump + 4 * 32 + 20)
         self.assertClean(bench)
 
-        self.assertEqual(bench.recorder.find(107 + wrap)[0]["edge"], jump + 9)
+        self.assertEqual(bench.recorder.find(107 + wrap)[0]["edge"], jump + LATENCY)
         for bsn in range(96, 100):
             self.assertFiller(bench, bsn, 0)
         for bsn in range(100, 107):
@@ -551,21 +558,26 @@ class Flush(AlignerCase):
         stimulus.reference(2008 + wrap, jump, 4)
         read = 2004 + wrap
 
-        # start words sampled one edge after the jump meet the flush at W3
-        stimulus.block(0, read + 2, jump + 1)
+        # start words sampled two edges after the jump meet the flush at W3
+        stimulus.block(0, read + 2, jump + 2)
         stimulus.block(1, 2005, stimulus.ref_start(2004) + 2)
-        stimulus.block(1, read + 1, jump + 1, salt=1)
+        stimulus.block(1, read + 1, jump + 2, salt=1)
         stimulus.block(2, 2006, jump - 20)
         stimulus.block(3, 2006, jump - 20, length=21, eop_index=-1)
-        stimulus.block(3, read + 3, jump + 1)
+        stimulus.block(3, read + 3, jump + 2)
         stimulus.block(4, 2006, jump - 20, length=21, eop_index=-1)
-        stimulus.block(4, read + 2, jump + 1)
+        stimulus.block(4, read + 2, jump + 2)
+        stimulus.block(5, read + 2, jump + 1)
         bench.run_to(jump + 4 * 32 + 20)
         self.assertClean(bench)
 
         # accepted on the entries before the flush, filling after it
         self.assertData(bench, read + 2, 0)
         self.assertCounters(bench, 0, dropped=0)
+
+        # one edge earlier the start word is accepted and the flush aborts it
+        self.assertFiller(bench, read + 2, 5)
+        self.assertCounters(bench, 5, dropped=1)
 
         # a duplicate of the valid entry that the flush empties
         self.assertFiller(bench, read + 1, 1)
@@ -675,7 +687,7 @@ class Counters(AlignerCase):
         reference_run(bench, first, count)
         block = first + 3
         t_block = bench.stimulus.ref_start(block)
-        deadline = bench.stimulus.ref_start(block + 3)
+        deadline = last_on_time_edge(bench, block, 3)
         stimulus = bench.stimulus
         stimulus.block(0, block, t_block + 2, length=21)
         stimulus.block(1, block, t_block + 2, eop_index=-1)
@@ -711,7 +723,7 @@ class Counters(AlignerCase):
         second = bench.counter(2, m.FILLER)
         clear_edge = bench.model.counter_log[-2]["edge"]
         read_edge = bench.model.counter_log[-1]["edge"]
-        self.assertTrue(start + 3 < clear_edge < read_edge < start + count * 32)
+        self.assertTrue(start + 4 < clear_edge < read_edge < start + count * 32)
 
         # a filler word at every edge, and the cleared count restarts at its own edge's
         self.assertEqual(second, read_edge - clear_edge)
@@ -720,6 +732,21 @@ class Counters(AlignerCase):
         self.assertEqual(first + rest, 32 * count)
         self.assertEqual(bench.counter(2, 3), 0)
         self.assertClean(bench)
+
+    def test_counter_read_edge(self):
+        bench = started()
+        bench.configure(depth=2)
+        count = 40
+        start = reference_run(bench, 50, count)
+        bench.run_to(start + 300)
+        value = bench.counter(3, m.FILLER)
+        read = bench.model.counter_log[-1]
+        self.assertLess(read["edge"], start + count * 32)
+
+        # read at the slice three edges after the capture, with one filler
+        # word counted at every edge from E5 of the first read word
+        self.assertEqual(read["edge"] - read["capture"], 3)
+        self.assertEqual(value, read["edge"] - (start + 5))
 
     def test_saturation(self):
         bench = started()
@@ -931,7 +958,8 @@ class Resets(AlignerCase):
 
         # data up to the reset, then invalid until an apply
         self.assertData(bench, first + 5, 0, source=15)
-        self.assertEqual(max(block["edge"] for block in bench.recorder.blocks), stimulus.ref_start(first + 10) + 9)
+        self.assertEqual(max(block["edge"] for block in bench.recorder.blocks),
+                         stimulus.ref_start(first + 10) + LATENCY)
         self.assertEqual(bench.read(m.REG_CONTROL), 0x102)
         self.assertEqual(bench.read(m.REG_MAP_LO), m.map_to_registers(REVERSED)[0])
         self.assertEqual(bench.read(m.REG_STATUS), 0)
@@ -967,21 +995,53 @@ class Resets(AlignerCase):
         stimulus.reference(query, first_edge, 6)
         stimulus.block(0, query - 1, first_edge - 1)
         stimulus.block(1, query - 1, first_edge)
-        stimulus.block(2, query - 1, first_edge + 1)
+
+        # the first window opens at E4 of the first read start
+        stimulus.block(2, query - 1, first_edge + 2)
+        stimulus.block(3, query - 1, first_edge + 1)
         bench.run_to(first_edge + 6 * 32 + 20)
         self.assertClean(bench)
 
         self.assertEqual(bench.model.apply_log[-1]["edge"], first_edge)
-        self.assertEqual(bench.recorder.blocks[-6]["edge"], first_edge + 9)
+        self.assertEqual(bench.recorder.blocks[-6]["edge"], first_edge + LATENCY)
         self.assertEqual(bench.recorder.blocks[-6]["bsn"], query - 2)
         self.assertEqual(bench.read(m.REG_STATUS) & 0x7, m.STATUS_COUNTER_READY)
         self.assertEqual(bench.read(m.REG_CNT_DATA), 0)
         self.assertFiller(bench, query - 1, 0)
         self.assertFiller(bench, query - 1, 1)
         self.assertData(bench, query - 1, 2)
+        self.assertFiller(bench, query - 1, 3)
         self.assertCounters(bench, 0, dropped=0)
         self.assertCounters(bench, 1, dropped=1)
         self.assertCounters(bench, 2, dropped=0)
+        self.assertCounters(bench, 3, dropped=1)
+
+    def counter_reset_run(self, reset=None):
+        bench = started()
+        bench.configure(depth=2)
+        start = reference_run(bench, 50, 40)
+        if reset is not None:
+            bench.stimulus.main_reset(reset, 16)
+        bench.run_to(start + 300)
+        return bench, bench.counter(3, m.FILLER)
+
+    def test_main_reset_at_counter_answer(self):
+        # the run repeats exactly, so a first pass finds the capture
+        bench, value = self.counter_reset_run()
+        capture = bench.model.counter_log[-1]["capture"]
+        answer = capture + 3 + 2
+
+        # A main reset that reaches the counter port at the answer edge drops
+        # the answer, and the request is read again after the reset. rst_n
+        # low at edge n stops the main domain from edge n + 3.
+        bench, after_reset = self.counter_reset_run(answer - 3)
+        self.assertEqual(after_reset, 0)
+        self.assertEqual([read["value"] for read in bench.model.counter_log], [value, 0])
+
+        # one edge later the answer is already held
+        bench, held = self.counter_reset_run(answer - 2)
+        self.assertEqual(held, value)
+        self.assertEqual(len(bench.model.counter_log), 1)
 
     def test_ring_reset_mid_traffic(self):
         bench = started()
@@ -1013,9 +1073,9 @@ class Resets(AlignerCase):
         self.assertClean(bench)
         self.assertEqual(len(bench.recorder.blocks), count)
         for block in bench.recorder.blocks:
-            after = block["edge"] - 9 >= capture
+            after = block["edge"] - LATENCY >= capture
             ref_bsn = block["bsn"] + (4 if after else 3)
-            self.assertEqual(stimulus.ref_start(ref_bsn), block["edge"] - 9)
+            self.assertEqual(stimulus.ref_start(ref_bsn), block["edge"] - LATENCY)
             if block["bsn"] > first:
                 lane_map = IDENTITY if after else SHIFT_8
                 for lane in range(LANES):

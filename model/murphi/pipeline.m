@@ -5,20 +5,20 @@
 
 -- One lane of one slice with its tag table, SRAM and both pipelines. Every
 -- rule firing is one clock edge. The lane drives W2 and the reference drives
--- E3 directly, since W1, the reference input register and the pacer only
--- delay them: a word in W2 after edge x was sampled at W1 at x-1, and a read
--- word in E3 after edge y was sampled at the reference input register at
--- y-2. The read BSN r of E3 has the pacer's subtraction of the depth folded
--- in, and its step from one read block to the next is -1 (a depth raise), +1
--- or +2 (a jump, which flushes the buffer). The lane is cut to 2 entries
--- (2 banks of 1 slot), 2 tag bits (the tags wrap after 4 blocks), a true
--- BSN of 3 bits and 2-word blocks. Lane words carry no data of their own.
--- A word that the slice writes is taken as word lane_count of block
--- lane_bsn, so the checks follow which block a slot holds and not words
--- lost on the link. The SRAM holds, for each slot, the BSN of the block
--- that last wrote it and, for each word, whether that block wrote it at its
--- own word index. E6 takes the E5 word unchanged, so every check on the
--- output is made as the E5 word moves on.
+-- E3 directly, since W1, the reference input register, the pacer and the
+-- register stage in front of the slice only delay them: a word in W2 after
+-- edge x was sampled at W1 at x-1, and a read word in E3 after edge y was
+-- sampled at the reference input register at y-3. The read BSN r of E3 has
+-- the pacer's subtraction of the depth folded in, and its step from one read
+-- block to the next is -1 (a depth raise), +1 or +2 (a jump, which flushes
+-- the buffer). The lane is cut to 2 entries (2 banks of 1 slot), 2 tag bits
+-- (the tags wrap after 4 blocks), a true BSN of 3 bits and 2-word blocks.
+-- Lane words carry no data of their own. A word that the slice writes is
+-- taken as word lane_count of block lane_bsn, so the checks follow which
+-- block a slot holds and not words lost on the link. The SRAM holds, for
+-- each slot, the BSN of the block that last wrote it and, for each word,
+-- whether that block wrote it at its own word index. E6 takes the E5 word
+-- unchanged, so every check on the output is made as the E5 word moves on.
 --
 -- Left out: counters, resets, the enable, blocks of 3 or more words (so a
 -- short block, with its end word early, cannot occur here; slot.m has it),
@@ -263,8 +263,9 @@ end;
 
 -- A set at edge e means that the end word was sampled at W1 at edge e-2.
 -- A read start word in E3 after edge e was sampled at the reference input
--- register at e-2, so its block is on time and must be data. One at E4 was
--- sampled at e-3 or earlier, and its block is lost and must be filler.
+-- register at e-3, one edge before the end word, so its block is on time
+-- and must be data. One at E4 was sampled at e-4 or earlier, two edges or
+-- more before the end word, and its block is lost and must be filler.
 
 -- where the start word of the block of each read stage is
 function command_start_in_e3() : boolean;
