@@ -109,7 +109,9 @@ def regions(core, slots):
     ]
 
     # Each slice's register stage stands under its read and counter pins,
-    # which span the middle of the slice's south edge.
+    # which span the middle of the slice's south edge. The box is no region
+    # of global placement, and post_global_place.tcl moves the registers
+    # into it.
     for slot in slots:
         if slot["master"] != "bsna_slice":
             continue
@@ -119,7 +121,8 @@ def regions(core, slots):
         box = (middle - STAGE_HALF_WIDTH, top - STAGE_HEIGHT, middle + STAGE_HALF_WIDTH, top)
         if box[1] < xbar["y"] + xbar["height"] and box[2] > xbar["x"] and box[0] < xbar["x"] + xbar["width"]:
             raise ValueError(f"the register stage of {slot['name']} overlaps the crossbar")
-        units.append(dict(name=f"slice_stage{index}", box=box, prefixes=[f"u_slice_stage{index}."]))
+        units.append(dict(name=f"slice_stage{index}", box=box, prefixes=[f"u_slice_stage{index}."],
+                          placement="moved"))
     return units
 
 

@@ -287,12 +287,15 @@ foreach name $compact {
         if {$crossing} {
             continue
         }
+        # The balance step can only add delay, so a feed longer than the
+        # goal is taken only when no feed reaches the goal within 5 um.
         set total [expr {$path + [path_length $points]}]
-        if {$best eq "" || abs($total - $goal) < abs([lindex $best 1] - $goal)} {
-            set best [list $entry $total $points]
+        set score [expr {$total > $goal + 5.0 ? 1e6 + $total : abs($total - $goal)}]
+        if {$best eq "" || $score < [lindex $best 3]} {
+            set best [list $entry $total $points $score]
         }
     }
-    lassign $best entry total points
+    lassign $best entry total points score
     set net [route_along [lindex $entry 0] $points $spacing $repeater clk_tap_${name}_feed]
     set input $net
     set net [add_buffer $tap_cell clk_tap_$name $net $x $y]

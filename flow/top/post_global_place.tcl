@@ -3,6 +3,58 @@
 # Scan stitch, then port buffers once the registers are placed
 # ============================================================================
 
+source $::env(BSNA_FLOORPLAN)
+
+# Buffers that timing-driven global placement kept are taken out, and the
+# resizer's repair after this step buffers those nets again along their
+# routes. With the slice stages in, the kept buffers of long nets stood far
+# off their nets' paths (scan_in[21] to u_slice2 by way of x = 468 um, and
+# -588 ps after the tree).
+set block [ord::get_db_block]
+set kept {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(place|wire)[0-9]+$} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+        lappend kept [$inst getName]
+    }
+}
+if {[llength $kept]} {
+    remove_buffers {*}$kept
+}
+utl::info FLW 9606 "[llength $kept] buffers of global placement removed"
+
+# Registers of the slice stages go into their boxes in rows, in name order,
+# ahead of the stitch, which orders chains by location.
+set dbu   [$block getDbUnitsPerMicron]
+foreach plan [dict get $floorplan regions] {
+    if {![dict exists $plan placement] || [dict get $plan placement] ne "moved"} {
+        continue
+    }
+    lassign [dict get $plan box] x0 y0 x1 y1
+    set pattern "^([join [lmap prefix [dict get $plan prefixes] { string map {. \\.} $prefix }] |])"
+    set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+        [lmap inst [$block getInsts] { expr {[regexp $pattern [$inst getName]] ? $inst : [continue]} }]]
+    if {![llength $members]} {
+        error "post_global_place.tcl: no instance matches the prefixes of [dict get $plan name]"
+    }
+    set x [expr {round($x0 * $dbu)}]
+    set y [expr {round($y0 * $dbu)}]
+    foreach inst $members {
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        if {$x + $width > round($x1 * $dbu)} {
+            set x [expr {round($x0 * $dbu)}]
+            incr y $height
+        }
+        if {$y + $height > round($y1 * $dbu)} {
+            error "post_global_place.tcl: [dict get $plan name] is full"
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr x $width
+    }
+    utl::info FLW 9605 "[dict get $plan name]: [llength $members] registers moved into their box"
+}
+
 source $::env(BSNA_ROOT)/flow/common/scan_stitch.tcl
 
 # Ports are buffered here rather than ahead of global placement, because a

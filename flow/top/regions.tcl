@@ -16,7 +16,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # Global placement keeps every cell that is not in a region's group out of
 # the region, so a unit's logic must join its registers' group. Registers
 # are found by name, and logic by its loads below.
+# Boxes whose registers post_global_place.tcl moves are no regions, and
+# those registers join no group.
+set moved_prefixes {}
 foreach plan [dict get $floorplan regions] {
+    if {[dict exists $plan placement] && [dict get $plan placement] eq "moved"} {
+        lappend moved_prefixes {*}[dict get $plan prefixes]
+        continue
+    }
     set name   [dict get $plan name]
     lassign [dict get $plan box] x0 y0 x1 y1
     set region [odb::dbRegion_create $block $name]
@@ -73,11 +80,15 @@ proc load_group {inst} {
     return $found
 }
 
+set moved_pattern "^([join [lmap prefix $moved_prefixes { string map {. \\.} $prefix }] |])"
 set joined 0
 for {set pass 0} {$pass < 32} {incr pass} {
     set added 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[llength $moved_prefixes] && [regexp $moved_pattern [$inst getName]]} {
             continue
         }
         set group [load_group $inst]
