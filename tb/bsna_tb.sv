@@ -11,6 +11,7 @@ module bsna_tb;
   // ==========================================================================
 
   localparam int RING_PERIOD_PS = 10000;
+  localparam int LATENCY_CYCLES = 10;
 
   // lane block shapes
   localparam int KIND_NORMAL        = 0;
@@ -78,8 +79,8 @@ module bsna_tb;
   logic                         ring_out_frame;
   logic                         scan_en;
   logic                         test_mode;
-  logic [59:0]                  scan_in;
-  logic [59:0]                  scan_out;
+  logic [SCAN_CHAINS-1:0]       scan_in;
+  logic [SCAN_CHAINS-1:0]       scan_out;
 
   bsna_top dut (
     .clk            (clk),
@@ -1109,6 +1110,23 @@ module bsna_tb;
     return KIND_NORMAL;
   endfunction
 
+  // Lag limits of a 32-word block, reference blocks period edges apart. The
+  // tag compare is registered four edges after a reference start word and a
+  // lane word acts two edges after it is sampled. The end word may therefore
+  // come one edge after the reference start word that reads the block, and
+  // the start word no sooner than two edges after the one whose read brings
+  // its BSN into the window. The first read start after a flush or a main
+  // reset opens the window itself, so a first block is kept from FIRST_LAG on.
+  localparam int FIRST_LAG = 2;
+
+  function automatic int on_time_lag(int period, int depth);
+    return period * depth - 30;
+  endfunction
+
+  function automatic int early_lag(int period, int depth);
+    return FIRST_LAG - period * (7 - depth);
+  endfunction
+
   function automatic void lanes_default(logic [63:0] first);
     for (int l = 0; l < LANES; l++) begin
       lag[l]          = 0;
@@ -1142,7 +1160,11 @@ module bsna_tb;
       if (end_edge > done)
         done = end_edge;
     end
-    limit = t0 + longint'(period) * (blocks - 1);
+
+    // A block that starts less than FIRST_LAG edges after the last reference
+    // start word is judged before that read start moves the window, so it is
+    // placed with this burst and not with the next.
+    limit = t0 + longint'(period) * (blocks - 1) + FIRST_LAG - 1;
     for (int l = 0; l < LANES; l++) begin
       logic [63:0] bsn;
       placed[l] = 0;

@@ -137,6 +137,8 @@
     logic [31:0] value;
     logic [63:0] map;
     real         gbps;
+    int          on_time;
+    int          early;
 
     start_up(1'b0);
     group_begin("workload");
@@ -146,13 +148,17 @@
     // tags wrap at 2^32 in the steady part
     next_q = {32'h0000_0001 + 32'($urandom_range(0, 255)), 32'hFFFF_FFF0};
     lanes_default(next_q - 64'd4);
-    lag[0] = -95;
-    lag[1] = 97;
+
+    // lanes at and next to the early and on-time limits
+    on_time = on_time_lag(32, 4);
+    early   = early_lag(32, 4);
+    lag[0] = early;
+    lag[1] = on_time;
     lag[2] = 0;
-    lag[3] = 96;
-    lag[4] = -94;
+    lag[3] = on_time - 1;
+    lag[4] = early + 1;
     for (int l = 5; l < LANES; l++)
-      lag[l] = int'($urandom_range(0, 187)) - 90;
+      lag[l] = early + 5 + int'($urandom_range(0, on_time - early - 5));
 
     signature_check = 1'b1;
     measure_state   = 1;
@@ -169,6 +175,8 @@
     directed(latency_blocks >= 60 && latency_min == latency_max,
              $sformatf("latency %0d to %0d over %0d blocks", latency_min, latency_max,
                        latency_blocks));
+    directed(latency_max == LATENCY_CYCLES,
+             $sformatf("latency %0d cycles, %0d specified", latency_max, LATENCY_CYCLES));
     directed(latency_lanes_bad == 0,
              $sformatf("%0d lanes carried another word than word 0 at the start", latency_lanes_bad));
     $display("BENCH steady part %0d cycles, %0d aligned words", measure_cycles_at_last,
@@ -201,21 +209,21 @@
     lanes_default(next_q - 64'(depth));
 
     // end word of the original at the last on-time edge and before it
-    top = 96 * depth - 31;
-    lag[0]  = top;      lane_kind[0]  = KIND_NORMAL;
-    lag[1]  = top;      lane_kind[1]  = KIND_DUP_WHOLE;
-    lag[2]  = top - 1;  lane_kind[2]  = KIND_DUP_WHOLE;
-    lag[3]  = top - 2;  lane_kind[3]  = KIND_DUP_WHOLE;
-    lag[4]  = top;      lane_kind[4]  = KIND_DUP_TRUNC;
-    lag[5]  = top - 1;  lane_kind[5]  = KIND_DUP_TRUNC;
-    lag[6]  = top;      lane_kind[6]  = KIND_DUP_SHORT;
-    lag[7]  = top;      lane_kind[7]  = KIND_DUP_SOPEOP;
-    lag[8]  = 1;        lane_kind[8]  = KIND_DUP_WHOLE;
-    lag[9]  = 1;        lane_kind[9]  = KIND_DUP_TRUNC;
-    lag[10] = top + 1;  lane_kind[10] = KIND_DUP_WHOLE;
-    lag[11] = top + 1;  lane_kind[11] = KIND_DUP_TRUNC;
+    top = on_time_lag(96, depth);
+    lag[0]  = top;        lane_kind[0]  = KIND_NORMAL;
+    lag[1]  = top;        lane_kind[1]  = KIND_DUP_WHOLE;
+    lag[2]  = top - 1;    lane_kind[2]  = KIND_DUP_WHOLE;
+    lag[3]  = top - 2;    lane_kind[3]  = KIND_DUP_WHOLE;
+    lag[4]  = top;        lane_kind[4]  = KIND_DUP_TRUNC;
+    lag[5]  = top - 1;    lane_kind[5]  = KIND_DUP_TRUNC;
+    lag[6]  = top;        lane_kind[6]  = KIND_DUP_SHORT;
+    lag[7]  = top;        lane_kind[7]  = KIND_DUP_SOPEOP;
+    lag[8]  = FIRST_LAG;  lane_kind[8]  = KIND_DUP_WHOLE;
+    lag[9]  = FIRST_LAG;  lane_kind[9]  = KIND_DUP_TRUNC;
+    lag[10] = top + 1;    lane_kind[10] = KIND_DUP_WHOLE;
+    lag[11] = top + 1;    lane_kind[11] = KIND_DUP_TRUNC;
     for (int l = 12; l < LANES; l++) begin
-      lag[l]       = int'($urandom_range(1, top));
+      lag[l]       = int'($urandom_range(FIRST_LAG, top));
       lane_kind[l] = (l % 2 == 0) ? KIND_DUP_WHOLE : KIND_DUP_TRUNC;
     end
 
@@ -230,8 +238,8 @@
   endtask
 
   // Restarts on every lane in steady traffic, blocks 64 edges apart. A
-  // 32-word block then ends on time up to a lag of 64 * depth - 31, and a
-  // start word is in the window from a lag of -(64 * (7 - depth) - 1).
+  // 32-word block then ends on time up to a lag of 64 * depth - 30, and a
+  // start word is in the window from a lag of -(64 * (7 - depth) - 2).
   task automatic restart_traffic(int depth);
     logic [31:0] value;
     logic [63:0] map;
@@ -243,8 +251,8 @@
     configure(depth, 1'b1, map);
     next_q = random_bsn();
     lanes_default(next_q - 64'(depth));
-    on_time = 64 * depth - 31;
-    early   = -(64 * (7 - depth) - 1);
+    on_time = on_time_lag(64, depth);
+    early   = early_lag(64, depth);
 
     // the copy after 10, 1 and 31 words, at and after its last on-time edge
     lag[0]  = 5;
@@ -311,12 +319,19 @@
     map = random_map(1'b0);
     configure(depth, 1'b1, map);
     next_q = random_bsn();
+
+    // The burst steps each lane's next BSN up to the reference BSN even with
+    // the lane off, so it must start near it and not at a random distance.
+    lanes_default(next_q - 64'(depth));
     for (int l = 0; l < LANES; l++)
       lane_on[l] = 1'b0;
     burst_place(4, 64, done);
     bsn          = burst_q0 + 64'd2 - 64'(depth);
     at           = burst_t0 + 66;
-    last_on_time = burst_t0 + 128;
+
+    // bsn is read from the reference start word at t0 + 128, and its end
+    // word may come one edge after it
+    last_on_time = burst_t0 + 129;
 
     // a whole block, then restarts after 10, 1 and 31 words
     void'(place_block(0, bsn, at, KIND_NORMAL));
@@ -393,8 +408,8 @@
 
       next_q = random_bsn();
       lanes_default(next_q - 64'(depth));
-      on_time = 32 * depth - 31;
-      early   = -(32 * (7 - depth) - 1);
+      on_time = on_time_lag(32, depth);
+      early   = early_lag(32, depth);
       lag[0]  = on_time;
       lag[1]  = on_time;
       lag[2]  = on_time - 3;
@@ -450,7 +465,7 @@
     next_q = q0;
     lanes_default(q0 - 64'd4);
     for (int l = 0; l < LANES; l++)
-      lag[l] = 1;
+      lag[l] = FIRST_LAG;
     burst(6, 32);
     lane_on[5]      = 1'b0;
     for (int l = 6; l < 8; l++) begin
@@ -559,9 +574,9 @@
     for (int l = 0; l < 9; l++)
       lag[l] = int'($urandom_range(1, 30));
     lag[9]  = -64;
-    lag[10] = -95;
-    lag[11] = -32;
-    lag[12] = -31;
+    lag[10] = early_lag(32, 4);
+    lag[11] = early_lag(32, 6) - 1;
+    lag[12] = early_lag(32, 6);
     for (int l = 13; l < LANES; l++)
       lag[l] = int'($urandom_range(1, 60));
     burst(10, 32);
@@ -589,7 +604,7 @@
     next_q = random_bsn();
     lanes_default(next_q - 64'd4);
     for (int l = 0; l < LANES; l++)
-      lag[l] = int'($urandom_range(1, 30));
+      lag[l] = int'($urandom_range(FIRST_LAG, 30));
     lag[1]  = -90;
     lag[6]  = 1;
     lag[13] = -90;
@@ -619,7 +634,7 @@
     // after it. The block is aborted and read as filler.
     group_begin("flush with a block open");
     for (int l = 0; l < LANES; l++) begin
-      lag[l]       = int'($urandom_range(1, 30));
+      lag[l]       = int'($urandom_range(FIRST_LAG, 30));
       lane_on[l]   = 1'b1;
       lane_next[l] = next_q - 64'd4;
     end
@@ -688,8 +703,8 @@
     next_q = random_bsn();
     lanes_default(next_q - 64'd3);
 
-    // With blocks 64 edges apart, depth 3 is on time up to a lag of 161
-    // and accepts a start up to 255 edges early.
+    // With blocks 64 edges apart, depth 3 is on time up to a lag of 162
+    // and accepts a start up to 254 edges early.
     lag[0]  = 5;
     lag[1]  = 7;    lane_kind[1]  = KIND_SHORT;         kind_every[1]  = 2;
     lag[2]  = 9;    lane_kind[2]  = KIND_LONG;          kind_every[2]  = 2;
@@ -699,10 +714,10 @@
     lag[6]  = 17;   lane_kind[6]  = KIND_RESTART_OTHER; kind_every[6]  = 2;
     lag[7]  = 19;   lane_kind[7]  = KIND_GAPPED;
     lag[8]  = 21;   lane_kind[8]  = KIND_TRAILING;
-    lag[9]  = 162;
-    lag[10] = 161;
-    lag[11] = -255;
-    lag[12] = -256;
+    lag[9]  = on_time_lag(64, 3) + 1;
+    lag[10] = on_time_lag(64, 3);
+    lag[11] = early_lag(64, 3);
+    lag[12] = early_lag(64, 3) - 1;
     lag[13] = 23;   lane_kind[13] = KIND_NONE;          kind_every[13] = 2;
     lag[14] = 25;   lane_kind[14] = KIND_DUP_SHORT;     kind_every[14] = 3;
     lag[15] = 1;    kind_random[15] = 1'b1;
@@ -1091,7 +1106,7 @@
     lanes_default(next_q - 64'd2);
     for (int l = 0; l < LANES; l++)
       lag[l] = int'($urandom_range(1, 30));
-    lag[3] = 34;
+    lag[3] = on_time_lag(32, 2) + 1;
     lane_kind[7]  = KIND_SHORT;
     kind_every[7] = 2;
     lane_kind[11]  = KIND_NONE;
@@ -1203,7 +1218,7 @@
     next_q = random_bsn();
     lanes_default(next_q - 64'd5);
     for (int l = 0; l < LANES; l++)
-      lag[l] = int'($urandom_range(1, 30));
+      lag[l] = int'($urandom_range(FIRST_LAG, 30));
     burst(3, 32);
 
     // This design's apply handshake takes seven ring cycles, so an APPLY
@@ -1364,7 +1379,7 @@
     lanes_default(next_q - 64'd5);
     for (int l = 0; l < LANES; l++)
       lag[l] = int'($urandom_range(1, 100));
-    lag[2] = 130;
+    lag[2] = on_time_lag(32, 5) + 1;
     lane_kind[5] = KIND_SHORT;
     burst(4, 32);
     ring_write(REG_MAP_LO, map_b[31:0]);
@@ -1531,7 +1546,7 @@
     next_q = random_bsn();
     lanes_default(next_q - 64'd5);
     for (int l = 0; l < LANES; l++)
-      lag[l] = int'($urandom_range(1, 60));
+      lag[l] = int'($urandom_range(FIRST_LAG, 60));
     for (int l = 12; l < LANES; l++)
       lane_on[l] = 1'b0;
     burst_place(12, 32, done);
@@ -1776,8 +1791,8 @@
       for (int l = 0; l < LANES; l++) begin
         int low;
         int high;
-        low  = -(period * (7 - depth) - 1);
-        high = period * depth - 31;
+        low  = early_lag(period, depth);
+        high = on_time_lag(period, depth);
         if ($urandom_range(0, 9) < 7)
           lag[l] = low + int'($urandom_range(0, high - low));
         else
