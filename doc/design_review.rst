@@ -234,3 +234,96 @@ from the first review.
      - ``+test=reset_sweep``: a main reset starting at every ``clk`` edge
        from 0 to 139 after a counter request, with counts chosen so that a
        half-cleared value would show.
+
+3. Review of the slice stage
+============================
+
+The slice stage E2b (specification, section 2) changes the architecture, so
+it was reviewed in the same way, against the statement of work and the
+changed specification and interface specification alone. Six faults were
+shown with a failing case. They are listed below, numbered on from the
+second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - E2b holds 85 flops a slice, 340 in all, below the slice row. With
+       about 1,680 ``clk`` flops in the north strip and 2,314 below the
+       row, and no chain crossing the row, the top's ``clk`` flops need 5
+       and 7 chains of at most 350 flops, one more than the 11 scan bits
+       planned.
+     - minor
+     - A twelfth ``clk`` chain on bits 48 to 59, with the ring node's chain
+       on bit 60 and the scan ports 61 bits wide (interface specification,
+       section 1.2; specification, section 9).
+     - The top's scan stitch, which stopped with FLW-9507 on 11 bits, and
+       ``make scan-sim``.
+   * - R20
+     - The plan gave the stage regions no clock branch, cell rows or
+       channel track count. Clocked from the slice pin drivers' nets, a
+       stage would launch about 214 ps before the mean into E3, and hold
+       on its 52 slice inputs would need as much delay.
+     - minor
+     - Each stage region is a compact region of the top's tree and gets a
+       tap of its own, fed from its side node and balanced with the other
+       taps (specification, section 4.3). The regions lie in the top's
+       standard cell rows under the slice row.
+     - The top build of run record slice_stage (clock taps, hold after
+       routing, congestion map).
+   * - R21
+     - The main reset table still added E1 to E9 in series. With E2b in
+       series the rows came to 17 cycles against the minimum of 16.
+     - document
+     - E2b has no reset and takes the zeros of the reset pacer and counter
+       port one edge after they enter reset, while its loads are still in
+       reset, so it adds no cycle (specification, section 8).
+     - ``+test=reset`` and ``+test=reset_sweep``, the four-state check.
+   * - R22
+     - A counter request in flight across a main reset can now be served
+       on the edge at which the first dropped event after the reset
+       reaches its counter, so the interface's "returns the reset count"
+       no longer fixed the value.
+     - document
+     - The interface specification, section 5.1, states that such a
+       request returns the count since the reset ended, which may hold
+       events of the first lane words after it.
+     - ``+test=reset_sweep``, the Python model's counter reset tests.
+   * - R23
+     - The budget sections still described the 500 µm crossing from the
+       pacer to the far slice, which E2b moved inside the top, and did not
+       say whether the version 2 budgets stand.
+     - document
+     - The specification, section 5.3, gives the top's paths to and from
+       E2b and states that the slice keeps its version 2 budgets, with no
+       further revision.
+     - ``make flat-timing`` on the top build of run record slice_stage.
+   * - R24
+     - The freeze section said that no RTL change followed the first routed
+       runs, and the latency text still gave 9 cycles planned.
+     - document
+     - The specification, sections 10.1 and 10.5, name E2b, its reason and
+       its commits.
+     - This review.
+
+Cases that were worked through and showed no fault are listed below.
+
+- Latency of 10 cycles for every lane and map, within the 12-cycle bound.
+- The on-time limit at t(b+d) + 1 and one edge later, at every depth of the
+  table in section 2.4 of the interface specification.
+- The early limit at depths 6 and 1, a lead of 30 and 31 cycles and of 190
+  and 191 cycles.
+- SRAM write and read order at the on-time and early limits, and back to
+  back reference blocks.
+- The map load against the block's start word at the crossbar input, now
+  at edge t+7.
+- The apply rule, which is decided at the pacer ahead of E2b.
+- A counter request with clear while events arrive, and a main reset and a
+  ring reset in the middle of a counter request and of a read.
+- Scan shift and the four-state check with E2b unreset.

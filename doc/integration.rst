@@ -71,7 +71,7 @@ the west edge are on M4, from north to south in the order of the table.
      - south, x = 160 to 468 µm, lane order
      - M5
    * - Test
-     - ``scan_en``, ``test_mode``, ``scan_in[59:0]``, ``scan_out[59:0]``
+     - ``scan_en``, ``test_mode``, ``scan_in[60:0]``, ``scan_out[60:0]``
      - 122
      - west, y = 150 to 80 µm
      - M4
@@ -165,9 +165,9 @@ func      0            0              operation
 shift     1            1              scan shift at 100 MHz on both clocks
 ========  ===========  =============  ==============================================
 
-The block has 60 scan chains, each at most 350 flops long, on ``scan_in``
+The block has 61 scan chains, each at most 350 flops long, on ``scan_in``
 and ``scan_out``. Bits 0 to 39 are the four slices (10 chains each), bits 40
-to 47 the crossbar, bits 48 to 58 the top's ``clk`` domain and bit 59 its
+to 47 the crossbar, bits 48 to 59 the top's ``clk`` domain and bit 60 its
 ``ring_clk`` domain. Every flop is a scan flop, and no chain crosses a clock
 domain.
 
@@ -191,7 +191,7 @@ Ports                         Direction   func max      shift max     Clock
 ``ring_out_*``                output      4.0 ns        4.0 ns        ``ring_clk``
 ============================  ==========  ============  ============  ============
 
-Chain 59 (``scan_in[59]`` and ``scan_out[59]``) belongs to ``ring_clk``. The
+Chain 60 (``scan_in[60]`` and ``scan_out[60]``) belongs to ``ring_clk``. The
 scan ports carry no data in func mode, and their 100 ps there only keeps
 their wires timed. The partitions' own budgets are internal to the block
 and frozen in both versions (specification, section 5.5).

@@ -47,8 +47,8 @@ Port                Dir  Width  Clock       Description
 ``ring_out_frame``  out  1      ring_clk    ring frame marker
 ``scan_en``         in   1      --          scan shift enable
 ``test_mode``       in   1      --          test mode, holds every clock gate open
-``scan_in``         in   60     --          scan chain inputs
-``scan_out``        out  60     --          scan chain outputs
+``scan_in``         in   61     --          scan chain inputs
+``scan_out``        out  61     --          scan chain outputs
 ==================  ===  =====  ==========  =========================================
 
 Bits of ``rx_bsn`` above TAG_WIDTH (38) are not read. ``ref_sop`` and
@@ -70,8 +70,8 @@ Bits            Chains
 29 to 20        slice 2
 39 to 30        slice 3
 47 to 40        crossbar (``u_xbar``), chains 0 to 7
-58 to 48        top level, ``clk`` domain
-59              top level, ``ring_clk`` domain
+59 to 48        top level, ``clk`` domain
+60              top level, ``ring_clk`` domain
 ==============  ===========================================
 
 In the RTL every ``scan_out`` bit is driven low. In functional mode
@@ -173,21 +173,22 @@ Output lane j carries input lane map[j] (section 4).
 -----------
 
 The reference start word sampled at edge t gives ``out_sop`` and the first
-aligned word after edge t+8, so a testbench samples them at edge t+9. The
-latency is 9 cycles, the same for every lane and every lane map.
+aligned word after edge t+9, so a testbench samples them at edge t+10. The
+latency is 10 cycles, the same for every lane and every lane map.
 
 =====  =========  ================================  ===================================================
 Edge   Level      Register                          Work before the edge
 =====  =========  ================================  ===================================================
 t      top        reference input register (E1)     pins to flops
 t+1    top        pacer (E2)                        r = BSN - depth, word index, read valid and start
-t+2    slice      read command register (E3)        broadcast to four slices
-t+3    slice      SRAM read address, tag hit (E4)   tag read by entry, compare, window clear, address
-t+4    SRAM       SRAM internal (E5)                SRAM samples address and read enable
-t+5    slice      slice output register (E6)        SRAM data, bank select, filler select
-t+6    crossbar   crossbar input register (E7)      slice to crossbar
-t+7    crossbar   crossbar output register (E8)     16:1 select by the lane map
-t+8    top        output staging register (E9)      crossbar to output pins
+t+2    top        slice stage (E2b), one a slice    pacer to the stage under each slice
+t+3    slice      read command register (E3)        stage to slice
+t+4    slice      SRAM read address, tag hit (E4)   tag read by entry, compare, window clear, address
+t+5    SRAM       SRAM internal (E5)                SRAM samples address and read enable
+t+6    slice      slice output register (E6)        SRAM data, bank select, filler select
+t+7    crossbar   crossbar input register (E7)      slice to crossbar
+t+8    crossbar   crossbar output register (E8)     16:1 select by the lane map
+t+9    top        output staging register (E9)      crossbar to output pins
 =====  =========  ================================  ===================================================
 
 The write path of each lane runs beside it, counted from the edge w at which
@@ -204,26 +205,27 @@ w+3    SRAM       SRAM internal (W4)                SRAM samples write address, 
 
 The tag state written at W3 is read by the tag compare that is registered at
 E4, so a block whose end word is sampled at edge w_end is read as valid by a
-read whose reference start word is sampled at edge t if w_end + 2 <= t + 2.
+read whose reference start word is sampled at edge t if w_end + 2 <= t + 3.
 
 2.4 On time, late and early
 ---------------------------
 
 With reference start word of BSN b sampled at edge t(b), block b of a lane is
-*on time* when its end word is sampled no later than edge t(b+d), where d is the
-depth. With back-to-back reference blocks t(b+d) = t(b) + 32d, which gives the
-last on-time edge below. An end word sampled one edge later makes the block
-lost: it is read as filler, and its entry is emptied by the next read start.
+*on time* when its end word is sampled no later than edge t(b+d) + 1, where d
+is the depth. With back-to-back reference blocks t(b+d) = t(b) + 32d, which
+gives the last on-time edge below. An end word sampled one edge later makes
+the block lost: it is read as filler, and its entry is emptied by the next
+read start.
 
 =====  ================================  =======================================
 Depth  Last on-time end word             Largest lag of a lane block, in cycles
 =====  ================================  =======================================
-1      t(b) + 32                         1
-2      t(b) + 64                         33
-3      t(b) + 96                         65
-4      t(b) + 128                        97
-5      t(b) + 160                        129
-6      t(b) + 192                        161
+1      t(b) + 33                         2
+2      t(b) + 65                         34
+3      t(b) + 97                         66
+4      t(b) + 129                        98
+5      t(b) + 161                        130
+6      t(b) + 193                        162
 =====  ================================  =======================================
 
 The lag is counted between the lane's and the reference's start words of the
@@ -231,9 +233,9 @@ same BSN, for a block of 32 consecutive words.
 
 A start word sampled at edge s is judged against the window as it stands after
 edge s+2 (W3). The window moves at E4 of each read start, so the start word of
-block b is accepted only if s >= t(b+d-7) + 1, which for back-to-back reference
-blocks is s >= t(b) - 32(7-d) + 1. At depth 6 a lane may therefore lead the
-reference by at most 31 cycles, and at depth 1 by at most 191 cycles.
+block b is accepted only if s >= t(b+d-7) + 2, which for back-to-back reference
+blocks is s >= t(b) - 32(7-d) + 2. At depth 6 a lane may therefore lead the
+reference by at most 30 cycles, and at depth 1 by at most 190 cycles.
 
 2.5 Requests that meet
 ----------------------
@@ -393,7 +395,8 @@ of the configuration (depth 4, disabled, identity map) to their reset values.
 The output stays invalid until the next apply with enable set. The ring domain
 keeps running, and an apply or counter request in flight completes once the
 main reset ends. A counter request answered after a main reset returns the
-reset count.
+count since the reset ended, which may already hold events of the first
+lane words sampled after it (section 3).
 
 The minimum length of a main reset is 16 ``clk`` cycles, which covers the
 synchronizer, the reset stage and the flush of zeros through the output
@@ -451,7 +454,7 @@ Port            Dir  Width        Description
 ``lane_eop``    in   4
 ``lane_data``   in   256
 ``lane_bsn``    in   4 TAG_WIDTH  low TAG_WIDTH bits of the lane BSN
-``rd_valid``    in   1            read word, from the pacer
+``rd_valid``    in   1            read word, from the slice stage (E2b)
 ``rd_sop``      in   1            read word 0
 ``rd_flush``    in   1            with ``rd_sop``: the read start carries a flush
 ``rd_word``     in   5            read word index
