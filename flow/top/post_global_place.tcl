@@ -22,6 +22,68 @@ if {[llength $kept]} {
 }
 utl::info FLW 9606 "[llength $kept] buffers of global placement removed"
 
+# Global placement also left some small free cells far outside the span of
+# their nets' other pins, such as the output inverter of out_data[588] at
+# x = 587 um between its flop at 329 um and its port at 343 um. Each free
+# cell of up to four signal pins that stands more than 20 um outside that
+# span goes to its middle, over a few passes for chains of such cells.
+proc pin_point {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $x $y]
+}
+set limit [expr {20 * [$block getDbUnitsPerMicron]}]
+set moved 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set moved_now 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL" || [$master getType] ne "CORE"} {
+            continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        if {![llength $nets] || [llength $nets] > 4} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach net $nets {
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    lassign [pin_point $other] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend xs [$box xMin]
+                lappend ys [$box yMin]
+            }
+        }
+        if {![llength $xs]} {
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        lassign [$inst getLocation] x y
+        set outside [expr {max([lindex $xs 0] - $x, $x - [lindex $xs end], [lindex $ys 0] - $y, $y - [lindex $ys end])}]
+        if {$outside > $limit} {
+            $inst setLocation [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+            incr moved_now
+        }
+    }
+    incr moved $moved_now
+    if {$moved_now == 0} {
+        break
+    }
+}
+utl::info FLW 9607 "$moved free cells moved into the span of their nets"
+
 # Registers of the slice stages go into their boxes in rows, in name order,
 # ahead of the stitch, which orders chains by location.
 set dbu   [$block getDbUnitsPerMicron]
