@@ -278,9 +278,9 @@ module bsna_four_state_tb;
       $display("apply still busy after %0d polls", polls);
     end
 
-    // Reference blocks back to back; the lane block starts one cycle after
-    // the first reference start word, so it lies in the window and is read
-    // as data two blocks later.
+    // Reference blocks back to back; the lane block starts two cycles after
+    // the first reference start word, the first edge at which the new window
+    // takes it, and is read as data two blocks later.
     fork
       begin
         for (int block = 0; block < REFERENCE_BLOCKS; block++)
@@ -291,7 +291,7 @@ module bsna_four_state_tb;
         ref_bsn   = 'x;
       end
       begin
-        @(negedge clk);
+        repeat (2) @(negedge clk);
         lane_block(DATA_LANE, DATA_BSN);
       end
     join
