@@ -1,7 +1,7 @@
 name,figure,value
 bsna_slice,bench_aligned_gbps,1151.9
-bsna_slice,bench_cycles,2649
-bsna_slice,bench_latency_cycles,9
+bsna_slice,bench_cycles,2650
+bsna_slice,bench_latency_cycles,10
 bsna_slice,cell_area_um2,3092.13
 bsna_slice,core_area_um2,10038.9
 bsna_slice,die_area_um2,10296
