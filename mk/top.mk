@@ -171,14 +171,14 @@ top-final: $(TOP_RESULTS)/6_final.odb
 # pins from 30.1 to 22.8 ps of spread but the top's registers from 38.3 to
 # 49.6 ps, so it is not used.
 # ECO_PIN_STEP=1 adds the last round's step on the partition inputs
-# (flow/top/eco.tcl). Both are off by default: with the clock ECO flat setup
-# into u_slice3 misses, by 20.9 ps without the step and by 0.6 ps with it
-# (runs A and C of run record clock_skew), against +1.2 ps without either
-# (release_2). With both off the ECO stage runs as at release_2.
-TOP_CLOCK_ECO  ?= 0
+# (flow/top/eco.tcl). Both are on: with the slice stage E2b the top signs
+# off with them (run stage_1, setup +12.4 ps), and without them its setup
+# missed by 21.0 ps on u_slice3's scan_out[39] in func mode (run
+# stage_1_noeco, run record slice_stage).
+TOP_CLOCK_ECO  ?= 1
 CLOCK_ECO_MODE ?= pads
 CLOCK_ECO_STEP ?= 22
-ECO_PIN_STEP   ?= 0
+ECO_PIN_STEP   ?= 1
 
 $(TOP_STAMPS)/eco.done: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/final.sha
 	$(TOP_LAYOUT) do-finish

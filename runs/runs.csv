@@ -107,3 +107,12 @@ clock_skew_A,bsna_top,99e1062 (release_2 clone; routed top of release_2),6_final
 clock_skew_B,bsna_top,56ebaff clock ECO given on the command line (copy of the release_2 build),6_final (sign-off),33.5,,9.00,,0,2862.9,10485,delay cells and pin driver sizes: SIGNOFF PASS 30 checks; flat FAIL -20.9 ps into u_slice3; clock report: pins 5.4 ps (pass), top registers 44.2 ps, domain 111.8 ps derated
 clock_skew_C,bsna_top,21d3f59 (release_2 clone),6_final (sign-off),26.5,,9.13,,0,2865.9,10485,B and the partition-input step (buffer halfway): SIGNOFF PASS 30 checks; flat FAIL -0.6 ps into u_slice3 (rd_flush); clock report: pins 5.8 ps (pass), top registers 43.6 ps, domain 112.9 ps derated
 clock_skew_D,bsna_top,57e0cb1 (copy of the release_2 build),6_final (sign-off),7.9,,9.21,,0,2865.9,10485,C with the partition-input buffer beside the pin: SIGNOFF PASS 30 checks; flat FAIL -12.4 ps into u_slice3 (rd_flush); clock report: pins 5.4 ps (pass), top registers 42.9 ps, domain 110.8 ps derated
+stage_1a,bsna_top,b59ade9 (trial clone; release_2 slice and crossbar),3_3_place_gp,,,,,,,,slice stage E2b in: the scan stitch stopped (FLW-9507: clk needs 12 chains of at most 350 flops over its 11 bits)
+stage_1b,bsna_top,f858272 + stage boxes as placement regions (trial clone),4_cts,-567.3,,9.95,,,,,12 clk chains: setup -862.5 ps before repair and -567.3 after it on 1088 endpoints (scan ports and scan pins through buffers strung across the die); stopped in global route
+stage_1c,bsna_top,stage boxes moved after global placement and kept placement buffers removed (trial clone),5_1_grt,-592.0,,,0,,,,scan nets direct; global route read -592.0 ps on 635 output ports (out_data[588] inverter at x = 587 um); stopped
+stage_1,bsna_top,f5358cd (trial clone; release_2 slice and crossbar),4_cts,16.0,,9.90,,,,,free cells moved into their nets' span (1105); tree: top registers 24.3 ps nominal after balance; block pins 1.3 ps
+stage_1,bsna_top,f5358cd (trial clone; release_2 slice and crossbar),5_1_grt,12.2,,10.00,0,,,,9.00% of M2 to M7
+stage_1,bsna_top,f5358cd with TOP_CLOCK_ECO=1 ECO_PIN_STEP=1 (second clone; release_2 slice and crossbar),6_final (sign-off),12.4,,7.47,,0,3378.0,11121,signoff run --record: SIGNOFF PASS 29 checks (record not judged); IR 1.43%; 117.9 mW; 51.6% utilization; flat FAIL -19.3 ps scan_in[37] to u_slice3 SI in func mode; clock report: pins 8.9 ps (pass) top registers 55.9 ps domain 122.9 ps derated
+stage_1_noeco,bsna_top,f5358cd with both ECO options off (trial clone; same routed top),6_final (sign-off),-21.0,,9.2,,,,,signoff run --record stopped after the slack check failed: u_slice3 to scan_out[39] in func mode at SS
+stage_1,bsna_slice,release_2 database re-signed at 48495f3 (synthesis at the new package byte-identical),6_final (sign-off),3.55,,5.22,,0,3092.1,19613,SIGNOFF PASS 29 checks after signoff run --record --only bench (latency 10 cycles)
+stage_1,bsna_xbar,release_2 database re-signed at 48495f3 (synthesis at the new package byte-identical),6_final (sign-off),105.1,,8.05,,0,3171.4,18162,SIGNOFF PASS 28 checks

@@ -95,8 +95,7 @@ global_route -start_incremental
 # driver and the pin, which drives the pin alone. Beside the pin instead,
 # the buffer took 136.0 ps on the slow edge of the long net and flat setup
 # into u_slice3 came to -12.4 ps (run D of run record clock_skew), against
-# -0.6 ps halfway (run C). ECO_PIN_STEP=1 turns the step on; it is off by
-# default, since flat timing still misses with it. It runs in the last
+# -0.6 ps halfway (run C). ECO_PIN_STEP=1 turns the step on. It runs in the last
 # round, on the setup and hold round's result: in the first round it picked
 # other pins than the one that then missed. Nothing after it repairs setup
 # or hold: a new buffer lengthens the path it stands on, a larger driver
