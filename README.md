@@ -6,118 +6,114 @@ one cycle, word w of the same block from every lane to the beamformer adder
 chain, with the block chosen by a local reference stream and a programmed
 depth of 1 to 6 blocks. A late, lost or malformed block gives flagged filler,
 never stale data, and a duplicate is dropped. It runs at 1.125 GHz in ASAP7,
-with a latency of 9 cycles on every lane and route, and is built with
+with a latency of 10 cycles on every lane and route, and is built with
 OpenROAD-flow-scripts as three levels: the aligner slice (`bsna_slice`,
 placed four times, 8 SRAMs each), the crossbar (`bsna_xbar`) and the top
 (`bsna_top`).
 
-**Release 1.0: every level gives SIGNOFF PASS** in one `make -j2 signoff
-THREADS=7` from a clean clone of commit ce59465 with an empty build folder
-(run record runs/release_2.rst), and `signoff run --release` gives SIGNOFF PASS at every level after it.
-Flat timing passes, by 1.2 ps at worst. The project's clock report still
-fails: the clock skew misses the specification's shares at every level
-(pending rows `clock_insertion`, `slice_clock_skew` and `xbar_clock_skew`).
-Every figure below comes from that build, at commit ce59465, unless it
-names another run. Later commits add two options to the top's ECO, both
-off by default, so that the default flow runs as at ce59465 (see "Since
-the release").
+**Current build: every level gives SIGNOFF PASS with the slice stage
+E2b**, a register stage in the top in front of each slice that gives the
+pacer's broadcast across the die a cycle of its own (run record
+runs/slice_stage.rst, run stage_1). The top was rebuilt from synthesis at
+commit f5358cd with the clock ECO and the partition-input step, which are
+the defaults from commit bfdf6ff, in a clone that held release_2's slice
+and crossbar databases. Their synthesis at the new commit gave
+byte-identical netlists, and both were signed off again there. Flat timing
+fails by 19.3 ps on one func-mode scan path into `u_slice3` (pending row
+`flat_timing`), and the project's clock report still fails on skew. This
+build was not made by one `make signoff` from a clean checkout. The last
+build made that way is release 1.0 (commit ce59465, run record
+runs/release_2.rst), which has no E2b. Every figure below comes from
+stage_1 unless it names another run.
 
 ![Routed top level](doc/images/top_route.png)
 
-*The routed top level (`bsna_top`) of the release build (release_2), on
-the views of the routed slice and crossbar. Its congestion map after the tree is
+*The routed top level (`bsna_top`) of stage_1, on the views of release_2's
+routed slice and crossbar. Its congestion map after the tree is
 doc/images/top_congestion.png. The routed crossbar is in
 doc/images/xbar_route.png and the routed slice in
 doc/images/slice_route.png.*
 
 ## Status
 
-The results of each level's whole sign-off run in the release build are
-listed below.
+The results of each level's whole sign-off run in stage_1 are listed
+below.
 
 | Level | Verdict | Setup, SS | Hold, FF | Static drop VDD / VSS | Power | Cells |
 |---|---|---|---|---|---|---|
-| `bsna_slice` | SIGNOFF PASS (29 checks); `--release` PASS | +3.6 ps | +5.2 ps | 0.35% / 0.32% | 20.86 mW | 19,613 synthesized, 53.7% utilization |
-| `bsna_xbar` | SIGNOFF PASS (28 checks); `--release` PASS | +105.1 ps | +8.1 ps | 0.40% / 0.45% | 18.66 mW | 18,162 synthesized, 49.9% utilization |
-| `bsna_top` | SIGNOFF PASS (30 checks, levels, DRC and LVS included); `--release` PASS | +20.5 ps | +5.5 ps | 1.25% / 1.43% at the bumps | 116.9 mW | 98,092 in all levels, 19,961 placed at the top |
+| `bsna_slice` | SIGNOFF PASS (29 checks) | +3.6 ps | +5.2 ps | 0.35% / 0.32% | 20.85 mW | 19,613 synthesized, 53.7% utilization |
+| `bsna_xbar` | SIGNOFF PASS (28 checks) | +105.1 ps | +8.1 ps | 0.40% / 0.45% | 18.66 mW | 18,162 synthesized, 49.9% utilization |
+| `bsna_top` | SIGNOFF PASS (29 checks with `--record`, levels, DRC and LVS included) | +12.4 ps | +7.5 ps | 1.43% at the bumps (worse rail) | 117.9 mW | 98,738 in all levels, 21,055 placed at the top |
+
+The top's run was made with `--record`, which renews `runs/signoff.csv`
+and does not judge the record check. The slice's first run failed only
+its record check (latency 9 to 10 cycles); after `--record --only bench`
+its second whole run passed. No `--release` run was made of stage_1.
 
 Open items:
 
+- Flat timing (`flat_timing`): func setup at SS misses by 19.3 ps from
+  `scan_in[37]` to a scan input of `u_slice3`, and the path from
+  `u_slice3` to `scan_out[39]` keeps 12.5 ps. In func mode the scan ports
+  carry no data, and their 100 ps budget only keeps their wires timed.
+  The scan ports stand on the west edge, about 560 um from `u_slice3`, and
+  the clock ECO clocks the top's registers, from whose mean the port
+  budgets count, 36 ps later than before. Without the clock ECO the top's
+  own sign-off missed by 21.0 ps on `scan_out[39]` (run stage_1_noeco).
+  Every other flat section passes: the `rd_` paths into `u_slice3`, the
+  limit of release 1.0, now start at E2b beside the slice.
 - Clock skew (`clock_insertion`, `slice_clock_skew`, `xbar_clock_skew`):
-  insertion 520.7 ps derated passes against 590, but skew misses the
-  specification's shares: 60.6 to 61.6 ps inside each slice and 38.9 ps
-  inside the crossbar against 20 nominal, 36.7 ps between partition clock
-  pins and 49.5 ps among the top's registers against 14, and 152.6 ps
-  across the domain derated against 100. The top's own registers are
-  clocked early: their nominal mean is 416.5 ps, against 448.3 to 485.0 ps
-  in the partitions. About 4% of every insertion (17 to 19 ps of each
-  partition's figure) is the kit's early analysis, which the
-  specification's split does not provide for; the slices' late arrivals
-  alone spread 43.5 ps and the crossbar's 19.5 ps (runs/clock_skew.rst,
-  with the attempts on each row). Sign-off's own clocks check passes at
-  every level.
-- Flat margin: flat timing passes by 1.2 ps into `u_slice3` (the pacer's
-  `rd_bsn` broadcast) and 1.6 ps at the top's `rx_valid` inputs, less
-  than one reroute moves them. The top's own sign-off reads the input
-  paths 34 ps better than flat timing, because its mean clock arrival,
-  from which the input budgets count, is that of the top's early registers
-  alone (runs/release_2.rst, section 4). The partition views take their
-  constraints at 0 ps input slew (specification, section 5.6).
+  insertion 519.5 ps derated passes against 590, and the partition clock
+  pins now lie within 8.9 ps (passes 14). Skew misses the other shares:
+  61.0 to 61.7 ps inside each slice and 37.3 ps inside the crossbar
+  against 20 nominal, 55.9 ps among the top's registers against 14, and
+  122.9 ps across the domain derated against 100 (152.6 ps in release
+  1.0). About 4% of every insertion (17 to 20 ps of each partition's
+  figure) is the kit's early analysis, which the specification's split
+  does not provide for; the slices' late arrivals alone spread 43.6 ps
+  (runs/clock_skew.rst). The crossbar's row has two recorded attempts, not
+  three. Sign-off's own clocks check passes at every level.
+- Not run on stage_1: `make handoff`, a `--release` run, and one `make
+  signoff` from a clean checkout.
 
-Since the release (runs/clock_skew.rst): the top's ECO can run a clock
-ECO that moves each tap and partition pin onto the partitions' mean arrival
-with delay cells (`TOP_CLOCK_ECO=1`), and a step that sharpens the edge at
-partition inputs whose slack in the top's timing cannot pay for the slew
-that the partition views do not see (`ECO_PIN_STEP=1`). On release_2's
-routed top, with release_2's slice and crossbar, both together gave
-SIGNOFF PASS at the top (30 checks, setup +26.5 ps, hold +9.1 ps; run C,
-commit 21d3f59), partition pins within 5.8 ps (pass), the top's registers
-at 43.6 ps and the domain at 112.9 ps derated, but flat setup into
-`u_slice3` missed by 0.6 ps on `rd_flush` (-20.9 ps with the clock ECO
-alone, -12.4 ps with the step's buffer beside the pin). Both stay off by
-default until flat timing passes with them. The clock report now also
-lists the parts of each skew figure, for information.
-
-Closed since release_1: the top's slew pin (`bsna_top:electrical`). The
-top's ECO now runs a third round that repairs slew and capacitance after
-the setup and hold round; it buffered 2 nets, and the worst slew is
-275.4 ps against 320. Flat setup went from -0.8 to +1.2 ps into `u_slice3`
-and from -0.6 to +1.6 ps at the top, with no other change to the top.
+Changes since release 1.0: the slice stage E2b (latency 10 cycles, the
+on-time and early limits one edge later, interface specification,
+sections 2.3 and 2.4), reviewed as an architecture change (design review,
+findings R19 to R24); a twelfth top `clk` scan chain (scan ports 61 bits);
+in the top's placement, the removal of the buffers that global placement
+kept and the move of stray free cells into their nets' span; stage taps in
+the top's clock tree; and the clock ECO and partition-input step on by
+default (runs/clock_skew.rst for their first runs on release_2's top).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | slice +3.6 ps, crossbar +105.1 ps, top +20.5 ps (sign-off); flat +1.2 ps worst (into `u_slice3`) | release_2 |
-| Hold, FF | met | slice +5.2 ps, crossbar +8.1 ps, top +5.5 ps; flat +8.1 ps worst | release_2 |
-| Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | release_2, slice |
-| Latency, every lane and route | at most 12 cycles, fixed | 9 cycles (`FIGURE latency_cycles`) | release_2, slice |
-| Slice size | 18,016 cells planned | 19,613 in sign-off's count, buffers and ties included (18,145 logic cells) | release_2 |
-| Crossbar size | 15,280 cells planned | 18,162 in sign-off's count (15,280 logic cells) | release_2 |
-| Utilization (routed) | slice 54%, crossbar 50% | slice 53.7%, crossbar 49.9% | release_2 |
-| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | top 1.25% / 1.43% fed at the bumps; slice 0.35% / 0.32%; crossbar 0.40% / 0.45% | release_2 |
-| Slew and capacitance | 320 ps at SS; the Liberty limits | top 275.4 ps worst; no pin over at any level | release_2 |
-| Clock insertion | at most 590 ps derated | 520.7 ps | `make clock-report`, release_2 |
-| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | 152.6 ps across the domain derated; 61.6 ps inside a slice, 38.9 crossbar, 36.7 partition pins, 49.5 top registers (misses) | `make clock-report`, release_2 |
-| Clock-pin slew, TT | at most 60 ps | 39.5 ps worst flat | `make clock-report`, release_2 |
-| Top congestion | no overflow | 0 overflow at global route, 8.66% of M2 to M7 | release_2 |
-| Channels between partitions | at most 12 um | 9.0 to 11.7 um (die 628 by 160 um) | `make level-report`, release_2 |
-| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | pass at every level | release_2 |
-| Sign-off in every mode and corner | SIGNOFF PASS | slice PASS, crossbar PASS, top PASS | release_2 |
+| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | slice +3.6 ps, crossbar +105.1 ps, top +12.4 ps (sign-off); flat -19.3 ps worst (func-mode scan path into `u_slice3`) | stage_1 |
+| Hold, FF | met | slice +5.2 ps, crossbar +8.1 ps, top +7.5 ps; flat +7.5 ps worst | stage_1 |
+| Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | stage_1, slice |
+| Latency, every lane and route | at most 12 cycles, fixed | 10 cycles (`FIGURE latency_cycles`) | stage_1, slice |
+| Slice size | 18,016 cells planned | 19,613 in sign-off's count, buffers and ties included (18,145 logic cells) | stage_1 |
+| Crossbar size | 15,280 cells planned | 18,162 in sign-off's count (15,280 logic cells) | stage_1 |
+| Top size | 10,237 own cells planned | 11,121 in sign-off's count (10,878 logic cells), with E2b | stage_1 |
+| Utilization (routed) | slice 54%, crossbar 50% | slice 53.7%, crossbar 49.9%, top 51.6% | stage_1 |
+| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | top 1.43% fed at the bumps; slice 0.35% / 0.32%; crossbar 0.40% / 0.45% | stage_1 |
+| Clock insertion | at most 590 ps derated | 519.5 ps | `make clock-report`, stage_1 |
+| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | 122.9 ps across the domain derated; 61.7 ps inside a slice, 37.3 crossbar, 8.9 partition pins (pass), 55.9 top registers | `make clock-report`, stage_1 |
+| Clock-pin slew, TT | at most 60 ps | 39.5 ps worst flat | `make clock-report`, stage_1 |
+| Top congestion | no overflow | 0 overflow at global route, 9.00% of M2 to M7 | stage_1 |
+| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | pass at every level | stage_1 |
+| Sign-off in every mode and corner | SIGNOFF PASS | slice PASS, crossbar PASS, top PASS | stage_1 |
 
-The project's own checks of the release build: `make scan-sim` passes (60
-chains, 17,194 flops, and a cut chain in a broken copy of the slice found),
-`make four-state` passes, `make proofs` passes (each proof also fails on
-its broken copy), `make sram-power` passes (worst 1.688 mW of 3.0 mW) and
-`make flat-timing` passes. `make clock-report` fails on the skew shares
-above, which stopped `make signoff` with status 2 before its last step;
-`make handoff` was then run by hand in the same clone and wrote 47 files
-with their MANIFEST (commit ce59465, no uncommitted change). `make
-level-report` passes (SLVT 8.5%, 18.1% and 3.0% of the cells, channels at
-most 11.7 um, latency 9 cycles).
+The project's own checks of stage_1: `make scan-sim` passes (61 chains,
+17,601 flops, and a cut chain in a broken copy of the slice found) and
+`make four-state` passes. `make flat-timing` fails as above, and `make
+clock-report` fails on the skew shares.
 
 Budgets: version 2 is the default, the single revision from the flat run
 of top_09 on version 1 (specification, section 5.5; runs/budgets_v2.rst),
-with version 1 selectable (`BSNA_BUDGETS=1`). Both are frozen. RTL is
-frozen at commit 9d67bff (specification, section 10.5).
+with version 1 selectable (`BSNA_BUDGETS=1`). Both are frozen, and E2b
+left the slices' budgets unchanged. The RTL froze at commit 9d67bff; E2b
+(commit b59ade9) is the one change after it (specification, section
+10.5).
 
 ## Using the repository
 
@@ -157,7 +153,7 @@ handoff` was run by hand after it (runs/release_2.rst).
   their derivation.
 - `doc/interface.rst`: ports, pipeline, registers and resets, complete
   enough to verify from.
-- `doc/design_review.rst`: the review findings R1 to R18 and what covers
+- `doc/design_review.rst`: the review findings R1 to R24 and what covers
   each.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that
