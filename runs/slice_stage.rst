@@ -189,9 +189,9 @@ The worst path into ``u_slice3`` is a scan path in func mode, from
 the step's buffer and the slice's hold cells to the SI pin of
 ``u_slice3/g_lane[2].u_lane.u_read.aligned_data[46]``: the input budget of
 100 ps counts from a register at 489.3 ps, and the wire of about 560 um
-takes 488 ps. The read command into ``u_slice3``, the limit of release_2
-at +1.2 ps, now comes from E2b a few um away. The top's input paths, at
-+1.6 ps in release_2, read +22.4 ps.
+takes 514 ps from the port buffer to the step's buffer. The read command into ``u_slice3``, the limit of release_2
+at +1.2 ps, now comes from E2b a few um away. The top's own paths, whose
+worst was +1.6 ps at its ``rx_valid`` inputs in release_2, read +22.4 ps.
 
 ``make clock-report``:
 
