@@ -116,3 +116,4 @@ stage_1,bsna_top,f5358cd with TOP_CLOCK_ECO=1 ECO_PIN_STEP=1 (second clone; rele
 stage_1_noeco,bsna_top,f5358cd with both ECO options off (trial clone; same routed top),6_final (sign-off),-21.0,,9.2,,,,,signoff run --record stopped after the slack check failed: u_slice3 to scan_out[39] in func mode at SS
 stage_1,bsna_slice,release_2 database re-signed at 48495f3 (synthesis at the new package byte-identical),6_final (sign-off),3.55,,5.22,,0,3092.1,19613,SIGNOFF PASS 29 checks after signoff run --record --only bench (latency 10 cycles)
 stage_1,bsna_xbar,release_2 database re-signed at 48495f3 (synthesis at the new package byte-identical),6_final (sign-off),105.1,,8.05,,0,3171.4,18162,SIGNOFF PASS 28 checks
+stage_1,bsna_top,f5358cd with TOP_CLOCK_ECO=1 ECO_PIN_STEP=1 (second clone; same database),6_final (sign-off),12.4,,7.47,,0,3378.0,11121,second whole run with the renewed runs/signoff.csv: SIGNOFF PASS 30 checks (record included)

@@ -139,6 +139,7 @@ Each level's whole sign-off run, at the commits named in runs/runs.csv:
    bsna_slice  SIGNOFF PASS bsna_slice: 29 passed (second run, after --record --only bench)
    bsna_xbar   SIGNOFF PASS bsna_xbar: 28 passed
    bsna_top    SIGNOFF PASS bsna_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record   (--record)
+   bsna_top    SIGNOFF PASS bsna_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults             (second run)
 
 The slice's first run failed only its record check, since the bench's
 latency went from 9 to 10 cycles. The top's figures against release_2:

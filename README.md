@@ -43,12 +43,14 @@ below.
 |---|---|---|---|---|---|---|
 | `bsna_slice` | SIGNOFF PASS (29 checks) | +3.6 ps | +5.2 ps | 0.35% / 0.32% | 20.85 mW | 19,613 synthesized, 53.7% utilization |
 | `bsna_xbar` | SIGNOFF PASS (28 checks) | +105.1 ps | +8.1 ps | 0.40% / 0.45% | 18.66 mW | 18,162 synthesized, 49.9% utilization |
-| `bsna_top` | SIGNOFF PASS (29 checks with `--record`, levels, DRC and LVS included) | +12.4 ps | +7.5 ps | 1.43% at the bumps (worse rail) | 117.9 mW | 98,738 in all levels, 21,055 placed at the top |
+| `bsna_top` | SIGNOFF PASS (30 checks, levels, record, DRC and LVS included) | +12.4 ps | +7.5 ps | 1.43% at the bumps (worse rail) | 117.9 mW | 98,738 in all levels, 21,055 placed at the top |
 
-The top's run was made with `--record`, which renews `runs/signoff.csv`
-and does not judge the record check. The slice's first run failed only
-its record check (latency 9 to 10 cycles); after `--record --only bench`
-its second whole run passed. No `--release` run was made of stage_1.
+The top's first run was made with `--record`, which renewed
+`runs/signoff.csv`; its second whole run, into a folder of its own, gave
+SIGNOFF PASS with 30 checks, the record check included. The slice's first
+run failed only its record check (latency 9 to 10 cycles); after
+`--record --only bench` its second whole run passed. No `--release` run
+was made of stage_1.
 
 Open items:
 
@@ -104,9 +106,12 @@ default (runs/clock_skew.rst for their first runs on release_2's top).
 | Sign-off in every mode and corner | SIGNOFF PASS | slice PASS, crossbar PASS, top PASS | stage_1 |
 
 The project's own checks of stage_1: `make scan-sim` passes (61 chains,
-17,601 flops, and a cut chain in a broken copy of the slice found) and
-`make four-state` passes. `make flat-timing` fails as above, and `make
-clock-report` fails on the skew shares.
+17,601 flops, and a cut chain in a broken copy of the slice found), `make
+four-state` passes, `make proofs` passes (each proof also fails on its
+broken copy), `make sram-power` passes (worst 1.688 mW of 3.0 mW) and
+`make level-report` passes (SLVT 8.5%, 18.1% and 3.3% of the cells,
+channels at most 11.7 um, latency 10 cycles). `make flat-timing` fails as
+above, and `make clock-report` fails on the skew shares.
 
 Budgets: version 2 is the default, the single revision from the flat run
 of top_09 on version 1 (specification, section 5.5; runs/budgets_v2.rst),
@@ -139,13 +144,14 @@ needs the Debian package `rumur`.
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
-commit ea75f52, with an empty HOME, `.ci/run` passed in 24 minutes on 4
+commit 391aa1e, with an empty HOME, `.ci/run` passed in 27 minutes on 4
 threads, beside a sign-off run of the top; the later commits change only
-documents, run records and the pending rows.
+the README and run records.
 
-`make signoff` stops at the first project check that fails. In the release
-build that was `make clock-report` (the open skew items), so `make
-handoff` was run by hand after it (runs/release_2.rst).
+`make signoff` stops at the first project check that fails. In release
+1.0 that was `make clock-report` (the open skew items), so `make handoff`
+was run by hand after it (runs/release_2.rst). With E2b `make
+flat-timing` fails as well.
 
 ## Documents
 
