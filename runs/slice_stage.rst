@@ -30,8 +30,9 @@ pipeline model follow the new edges (commits dcf37ab and c527b28): ``make
 sim`` passes all 12 runs (latency 10 cycles, 1,151.9 Gb/s), ``make
 model-test`` passes 35 tests and ``make model`` passes ``slot``,
 ``slot_full`` and ``pipeline`` (626,952 states) and finds every negative
-case. Each changed boundary test was seen to fail with its constant one
-edge off.
+case. The testbench's on-time run failed with the on-time limit one edge
+late, and the model's new counter tests and its boundary tests failed on
+the old model and on a counter delay one edge short, in scratch copies.
 
 Synthesis merges equal registers, and the four copies have equal inputs
 from the pacer. A ``keep`` attribute on the stage's processes holds them
