@@ -42,7 +42,8 @@ The ports are grouped by interface below, with the edge and the layer on
 which they lie. Lane i occupies bits 64i+63 to 64i of every 1024-bit bus and
 bit i of every 16-bit bus, and lanes lie in lane order from west to east.
 Pins on the north and south edges are on M5, on the M5 track grid; pins on
-the west edge are on M4, from north to south in the order of the table.
+the west edge are on M4, from north to south in the order of the table, and
+pins on the east edge are on M4, from south to north.
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +72,17 @@ the west edge are on M4, from north to south in the order of the table.
      - south, x = 160 to 468 µm, lane order
      - M5
    * - Test
-     - ``scan_en``, ``test_mode``, ``scan_in[60:0]``, ``scan_out[60:0]``
-     - 122
+     - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``,
+       ``scan_in[60:40]``, ``scan_out[60:40]``, in bit order, each
+       ``scan_in`` before its ``scan_out``
+     - 82
      - west, y = 150 to 80 µm
+     - M4
+   * - Test, chains of ``u_slice2`` and ``u_slice3``
+     - ``scan_in[39:20]``, ``scan_out[39:20]``, in bit order, each
+       ``scan_in`` before its ``scan_out``
+     - 40
+     - east, y = 20 to 76 µm
      - M4
    * - Control ring
      - ``ring_in_data[15:0]``, ``ring_in_frame``, ``ring_out_data[15:0]``,

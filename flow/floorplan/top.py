@@ -7,7 +7,8 @@
 slices stand in a row under the north edge, all R0, and the crossbar sits
 below the middle of the row. Lane inputs enter the north edge over their
 slice's lane column, aligned outputs leave the south edge in lane order,
-and the reference, ring, resets and test ports enter the west edge."""
+and the reference, ring, resets and test ports enter the west edge, except
+the scan chains of u_slice2 and u_slice3, which use the east edge."""
 
 import geometry as g
 import slice as slice_plan
@@ -41,6 +42,13 @@ STAGE_GAP = 0.5
 # south edge: shared output ports west of the lanes
 SHARED_SPAN = 12.0
 SHARED_GAP = 2.0
+
+# Scan chains of the two eastern slices (10 a slice, in slice order) enter
+# and leave the east edge, under the slice row, so that their wires do not
+# cross the die.
+SLICE_CHAINS = 10
+EAST_CHAINS = list(range(2 * SLICE_CHAINS, 4 * SLICE_CHAINS))
+EAST_SCAN_SPAN = (20.0, 76.0)
 
 
 def outline():
@@ -172,10 +180,20 @@ def pin_groups(die, slots):
                            hi=first + (lane + 1) * width - 0.5,
                            layers=END_LAYERS, ports=out_ports(lane)))
 
+    # East, south to north: the chains of u_slice2 and u_slice3, whose scan
+    # pins lie on those slices' south edges, 345 to 591 um from the west
+    # edge and 37 to 283 um from the east edge.
+    east = []
+    for bit in EAST_CHAINS:
+        east += [f"scan_in[{bit}]", f"scan_out[{bit}]"]
+    groups.append(dict(edge="east", lo=EAST_SCAN_SPAN[0], hi=EAST_SCAN_SPAN[1],
+                       layers=SIDE_LAYERS, ports=east))
+
     # west, north to south: test, then ring, clock and resets, then reference
     test = ["scan_en", "test_mode"]
     for bit in range(CHAINS):
-        test += [f"scan_in[{bit}]", f"scan_out[{bit}]"]
+        if bit not in EAST_CHAINS:
+            test += [f"scan_in[{bit}]", f"scan_out[{bit}]"]
     groups.append(dict(edge="west", lo=150.0, hi=80.0, layers=SIDE_LAYERS, ports=test))
     ring = ["ring_clk", "ring_rst_n", "ring_in_frame"]
     ring += [f"ring_in_data[{bit}]" for bit in range(RING_WIDTH)]

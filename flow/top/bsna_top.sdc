@@ -96,7 +96,8 @@ set ring_scan_out "scan_out\[$ring_chain\]"
 # column keeps the func values in absolute time, except on the scan ports,
 # and the flow uses the func column. The scan ports carry no data in func,
 # where scan_en is low, and their chains reach across the die from the west
-# edge, so their func budget of 100 ps mainly keeps those wires timed.
+# edge (the chains of u_slice2 and u_slice3 from the east edge), so their
+# func budget of 100 ps mainly keeps those wires timed.
 #
 #   direction  clock     ports                                           func         shift
 #                                                                        max   min    max   min
