@@ -33,7 +33,8 @@ XBAR_PLACE_IN   = $(XBAR_SETTINGS) flow/common/scan_stitch.tcl
 XBAR_CTS_IN     = $(XBAR_SETTINGS) flow/xbar/layout.mk flow/xbar/bsna_xbar.sdc flow/xbar/pre_cts.tcl flow/xbar/post_cts.tcl
 XBAR_GRT_IN     = $(XBAR_CTS_IN)
 XBAR_ROUTE_IN   = $(XBAR_CTS_IN)
-XBAR_ECO_IN     = $(XBAR_CTS_IN) flow/xbar/extract.tcl flow/xbar/eco.tcl mk/xbar.mk
+XBAR_ECO_IN     = $(XBAR_CTS_IN) flow/xbar/extract.tcl flow/xbar/eco.tcl flow/xbar/clock_eco.tcl \
+                  flow/top/clock_measure.tcl flow/top/clock_trim.tcl mk/xbar.mk
 
 $(XBAR_STAMPS)/%.sha: FORCE
 	@$(STAMP) $@ $(XBAR_$(shell echo $* | tr a-z A-Z)_IN)
@@ -81,13 +82,31 @@ $(XBAR_RESULTS)/5_3_fillcell.odb: $(XBAR_RESULTS)/5_1_grt.odb $(XBAR_STAMPS)/rou
 # result is 5_route.odb, so the final report and GDS steps take it like
 # any route. ECO_HOLD_MARGIN is in ps: hold inside a block reads 4 to 6 ps
 # worse in flat timing than alone, and the margin keeps that too.
+#
+# XBAR_CLOCK_ECO=1 puts a clock round first: eco.tcl with ECO_STEP=clock
+# sizes the clock gate, the leaves' parents and the leaves toward the
+# registers' mean on the extraction (flow/xbar/clock_eco.tcl), routes the
+# resized cells' nets and writes 5_3_clock.odb, which is extracted again
+# for the design round. It is off: the build signed off without it, and
+# its first run is the third attempt on the crossbar's skew (run record
+# clock_skew). The stamp follows this file, so set it here, not on make's
+# command line.
 XBAR_ECO_HOLD_MARGIN ?= 8
+XBAR_CLOCK_ECO       ?= 0
+XBAR_ECO_BASE = $(if $(filter 1,$(XBAR_CLOCK_ECO)),5_3_clock,5_3_fillcell)
 $(XBAR_RESULTS)/5_route.odb: $(XBAR_RESULTS)/5_3_fillcell.odb $(XBAR_STAMPS)/eco.sha
 	$(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
 	    EXTRACT_ODB=$(XBAR_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(XBAR_RESULTS)/5_3_fillcell.spef
+	if [ "$(XBAR_CLOCK_ECO)" = 1 ]; then \
+	    $(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_clock \
+	        ECO_STEP=clock ECO_ODB=$(XBAR_RESULTS)/5_3_fillcell.odb \
+	        ECO_SPEF=$(XBAR_RESULTS)/5_3_fillcell.spef ECO_OUT=$(XBAR_RESULTS)/5_3_clock.odb || exit 1; \
+	    $(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_clock \
+	        EXTRACT_ODB=$(XBAR_RESULTS)/5_3_clock.odb EXTRACT_SPEF=$(XBAR_RESULTS)/5_3_clock.spef || exit 1; \
+	fi
 	$(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_STEP=design ECO_ODB=$(XBAR_RESULTS)/5_3_fillcell.odb \
-	    ECO_SPEF=$(XBAR_RESULTS)/5_3_fillcell.spef ECO_OUT=$(XBAR_RESULTS)/5_4_eco.odb
+	    ECO_STEP=design ECO_ODB=$(XBAR_RESULTS)/$(XBAR_ECO_BASE).odb \
+	    ECO_SPEF=$(XBAR_RESULTS)/$(XBAR_ECO_BASE).spef ECO_OUT=$(XBAR_RESULTS)/5_4_eco.odb
 	$(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/extract.tcl RUN_LOG_NAME_STEM=5_5_extract \
 	    EXTRACT_ODB=$(XBAR_RESULTS)/5_4_eco.odb EXTRACT_SPEF=$(XBAR_RESULTS)/5_4_eco.spef
 	$(XBAR_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/xbar/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \

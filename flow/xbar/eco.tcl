@@ -3,16 +3,18 @@
 # Repair round on the routed crossbar
 # ============================================================================
 
-# Run twice through ORFS's run target, each time with ECO_ODB naming a
-# routed, filled database, ECO_SPEF its extraction (extract.tcl) and
-# ECO_OUT the result. ECO_STEP=design takes 5_3_fillcell.odb and repairs
-# what is left of slew, setup and hold against its extraction, and writes
-# 5_4_eco.odb. ECO_STEP=hold takes that, extracted again after its
-# rerouting, repairs hold alone and writes 5_route.odb. The slew round's
-# buffers are judged on wire-load models until they are routed: on
-# xbar_09 the design round read hold +6.9 ps, and sign-off read -4.45 ps
-# on a scan hop after the reroute. Only new and resized cells move, and
-# only the nets whose pins changed are routed again.
+# Run twice through ORFS's run target (three times with XBAR_CLOCK_ECO),
+# each time with ECO_ODB naming a routed, filled database, ECO_SPEF its
+# extraction (extract.tcl) and ECO_OUT the result. ECO_STEP=design takes
+# 5_3_fillcell.odb and repairs what is left of slew, setup and hold
+# against its extraction, and writes 5_4_eco.odb. ECO_STEP=hold takes
+# that, extracted again after its rerouting, repairs hold alone and writes
+# 5_route.odb. The slew round's buffers are judged on wire-load models
+# until they are routed: on xbar_09 the design round read hold +6.9 ps,
+# and sign-off read -4.45 ps on a scan hop after the reroute. ECO_STEP=clock
+# sizes the clock's drivers toward the registers' mean (clock_eco.tcl) and
+# then comes first, on 5_3_fillcell.odb. Only new and resized cells move,
+# and only the nets whose pins changed are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -77,13 +79,17 @@ if {$step eq "design"} {
     # round add a hold buffer on an input lane whose setup slack was below
     # 5 ps, and the legalizer put it 8 um away, which cost 21 ps of setup.
     repair_timing -hold -hold_margin 0 -verbose
+} elseif {$step eq "clock"} {
+    # Clock driver sizes only (clock_eco.tcl), ahead of the design round.
+    source $::env(BSNA_ROOT)/flow/xbar/clock_eco.tcl
+    puts "eco: clock, [xbar_clock_sizes]"
 } elseif {$step eq "hold"} {
     # On routed wires the extraction here and sign-off's agree within a
     # few ps, which ECO_HOLD_MARGIN (ps) covers. Hold cells are placed only
     # where setup keeps its slack.
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 } else {
-    error "eco.tcl: ECO_STEP is '$step': use design or hold"
+    error "eco.tcl: ECO_STEP is '$step': use clock, design or hold"
 }
 
 # Cells that kept their master are locked, so only new and resized cells
