@@ -87,10 +87,10 @@ $(XBAR_RESULTS)/5_3_fillcell.odb: $(XBAR_RESULTS)/5_1_grt.odb $(XBAR_STAMPS)/rou
 # sizes the clock gate, the leaves' parents and the leaves toward the
 # registers' mean on the extraction (flow/xbar/clock_eco.tcl), routes the
 # resized cells' nets and writes 5_3_clock.odb, which is extracted again
-# for the design round. It is off: the build signed off without it, and
-# its first run is the third attempt on the crossbar's skew (run record
-# clock_skew). The stamp follows this file, so set it here, not on make's
-# command line.
+# for the design round. It is off: on release_2's crossbar it took the
+# late skew of make xbar-clock from 21.5 to 32.3 ps once routed, the third
+# attempt on the crossbar's skew (run record clock_skew). The stamp follows
+# this file, so set it here, not on make's command line.
 XBAR_ECO_HOLD_MARGIN ?= 8
 XBAR_CLOCK_ECO       ?= 0
 XBAR_ECO_BASE = $(if $(filter 1,$(XBAR_CLOCK_ECO)),5_3_clock,5_3_fillcell)

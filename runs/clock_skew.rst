@@ -69,7 +69,7 @@ any tree is built.
 =======================
 
 Figures are ``make clock-report``'s flat nominal figures unless marked.
-The crossbar's row has two attempts, the others three or more.
+Each row has three attempts or more.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,11 @@ The crossbar's row has two attempts, the others three or more.
      - the map flops' clock gate fed one buffer earlier, on the built tree
      - xbar_05
      - spread from 22 to 39 ps on placement parasitics, dropped
+   * -
+     - a clock ECO sizing the clock gate and the leaves' parents on the
+       routed crossbar's extraction (section 4)
+     - xbar_clock_eco
+     - 21.5 to 32.3 ps alone once routed (late arrivals only); off
    * - ``clock_insertion`` (top registers, partition pins, domain)
      - the tree builder's H-tree over the die, about 900 delay cells on
        placement estimates
@@ -315,7 +320,76 @@ beside the pin, or a register stage in front of each slice with equal
 latency on every lane, which would be an architecture change, are the next
 steps; neither was tried.
 
-4. What was not checked
+4. The crossbar's clock drivers, sized on the routed crossbar
+=============================================================
+
+**Cause.** In stage_1's flat clock report the crossbar's registers behind
+one leaf driver arrive within 3.0 ps of each other (median 0.5 ps), read
+from sign-off's netlist and the report's session file (SS.tsv), while the
+means of the 246 leaf drivers spread over 465.3 to 482.1 ps and those of
+the 20 drivers above them over 467.3 to 480.9 ps. The drivers above with
+15 to 21 leaves come latest, those with 8 to 12 earliest, so the spread
+lies between the tree's branches, not inside them.
+
+**Change.** An ECO round ahead of the crossbar's design round
+(``ECO_STEP=clock`` of flow/xbar/eco.tcl, flow/xbar/clock_eco.tcl, on with
+``XBAR_CLOCK_ECO=1`` in mk/xbar.mk, commit 288f82f) sizes drivers toward
+the registers' mean before the ECO, on the routed, filled database and
+its extraction, then legalizes and routes the changed cells' nets. It was
+run on release_2's crossbar in the trial clone (run xbar_clock_eco, at
+3 threads, then the ECO's design and hold rounds, the final report and
+the GDS, as in the flow). Figures on the same extraction before routing,
+derated late spread at SS over all 2,337 registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Version
+     - Late spread (ps)
+     - Kept
+   * - before the ECO
+     - 20.5
+     -
+   * - every driver one size a round, all at once (gate, parents, leaves)
+     - 37.3
+     - no, the mean 13 ps later
+   * - clock gate swept (ICGx1 to ICGx2)
+     - 18.2
+     - yes
+   * - the leaves' parents swept, those on one input net in turn (13 of 20)
+     - 16.0
+     - yes
+   * - the leaves swept all at once (205 of 246 resized)
+     - 24.7
+     - put back
+   * - the leaves furthest off the mean swept, at most eight a parent (86)
+     - 19.6
+     - put back (separate scratch session, not routed)
+
+A larger driver loads its parent more and so moves its siblings, which is
+why the sweeps all at once ran away. The committed round sizes the gate
+and the parents only.
+
+**Outcome.** Routed, the crossbar's own clock report (``make xbar-clock``,
+late arrivals only, nominal) read 32.3 ps of skew against 21.5 ps on
+xbar_06, insertion 186.4 to 218.7 ps. Its sign-off run (``signoff run``
+into a folder of its own, 3 cores) gave SIGNOFF PASS with 28 checks,
+setup +97.1 ps and hold +7.9 ps, and a clock skew figure of 32.4 ps
+against 20.3 ps for release_2's crossbar; the clocks check passes on both
+(port skew 21.8 ps against 12.0 ps, at most 44.45). A per-driver reading of both
+databases at SS (nominal, each driver's registers) shows why: behind the
+clock gate the 256 map registers came at a mean of 214.2 ps against 195.2
+ps before, their four drivers' inputs 12 ps later (131 against 119 ps),
+and the registers of the resized parents at 190.6 to 198.7 ps against
+185.2 to 195.9 ps. The routed wires of the 22 rerouted nets were not
+compared with the tree's, so why they came out slower than the estimate
+was not found. The round stays off (``XBAR_CLOCK_ECO=0``), the crossbar
+of release_2 stands, and the row keeps its best figure, 37.3 ps flat
+(stage_1), of which 17.8 ps is the early part that no tree of this
+insertion avoids (section 1).
+
+5. What was not checked
 =======================
 
 - Runs B and D ran in a copy of release_2's build folder in a second clone;
@@ -328,4 +402,6 @@ steps; neither was tried.
 - The cause of the top's local trees coming out faster after routing than
   at the tree stage was not found, and the tree stage was not changed.
 - The slice's and crossbar's trees were not rebuilt: their figures are
-  release_2's.
+  release_2's. The crossbar's clock ECO (section 4) was judged by the
+  crossbar's own clock report only; no flat clock report was made with
+  it.

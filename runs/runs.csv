@@ -117,3 +117,4 @@ stage_1_noeco,bsna_top,f5358cd with both ECO options off (trial clone; same rout
 stage_1,bsna_slice,release_2 database re-signed at 48495f3 (synthesis at the new package byte-identical),6_final (sign-off),3.55,,5.22,,0,3092.1,19613,SIGNOFF PASS 29 checks after signoff run --record --only bench (latency 10 cycles)
 stage_1,bsna_xbar,release_2 database re-signed at 48495f3 (synthesis at the new package byte-identical),6_final (sign-off),105.1,,8.05,,0,3171.4,18162,SIGNOFF PASS 28 checks
 stage_1,bsna_top,f5358cd with TOP_CLOCK_ECO=1 ECO_PIN_STEP=1 (second clone; same database),6_final (sign-off),12.4,,7.47,,0,3378.0,11121,second whole run with the renewed runs/signoff.csv: SIGNOFF PASS 30 checks (record included)
+xbar_clock_eco,bsna_xbar,288f82f with XBAR_CLOCK_ECO=1 (trial clone; release_2 crossbar from its filled route),6_final (sign-off),97.1,,7.90,,0,3177.3,18162,clock ECO sizing the gate and 13 of 20 leaf parents: derated late spread 20.5 to 16.0 ps before routing; routed: make xbar-clock late skew 32.3 ps (21.5 on xbar_06) and sign-off clock skew 32.4 ps (20.3); SIGNOFF PASS 28 checks; kept off

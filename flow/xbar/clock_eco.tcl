@@ -25,7 +25,11 @@
 # the mean 13 ps later); the gate and the parents swept gave 16.0 ps; the
 # leaves then swept all at once gave 24.7 ps, and the 86 furthest off the
 # mean swept apart 19.6 ps, and both were put back. So the leaves keep
-# their sizes.
+# their sizes. Routed, that build read 32.3 ps of late skew in make
+# xbar-clock, against 21.5 ps without the ECO: the clock gate's registers
+# came 19 ps later than before, behind a larger gate, and those of the
+# resized parents 5 to 8 ps later (run record clock_skew). So
+# XBAR_CLOCK_ECO stays off.
 
 source $::env(BSNA_ROOT)/flow/top/clock_measure.tcl
 source $::env(BSNA_ROOT)/flow/top/clock_trim.tcl
