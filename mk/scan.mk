@@ -34,7 +34,8 @@ SCAN_PLACED_DIR     = $(SCAN_BUILD)/placed/netlist
 # ----------------------------------------------------------------------------
 
 # Functional models of every logic cell, from the kit's typical Liberty views.
-# read_liberty leaves out the clock gate, whose model is tb/models.
+# read_liberty leaves out the clock gate, whose models are in tb/models, one
+# for each size that the top's clock balance may choose (ICGx1 to ICGx5).
 SCAN_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE, \
                  $(foreach vt,LVT RVT SLVT, \
                    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
@@ -43,7 +44,9 @@ SCAN_CELLS   = $(SCAN_BUILD)/models/asap7_cells.v
 SCAN_SOURCES = rtl/bsna_pkg.sv \
                $(SCAN_CELLS) \
                tb/models/ICGx1_ASAP7_75t_L.sv \
+               tb/models/ICGx2_ASAP7_75t_L.sv \
                tb/models/ICGx3_ASAP7_75t_L.sv \
+               tb/models/ICGx4_ASAP7_75t_L.sv \
                tb/models/ICGx5_ASAP7_75t_L.sv \
                rtl/macros/fakeregfile_128x64.sv
 
