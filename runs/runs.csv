@@ -103,10 +103,10 @@ release_2,bsna_slice,ce59465 (clean clone; version 2),6_final (sign-off),3.55,,5
 release_2,bsna_xbar,ce59465 (clean clone; version 2),6_final (sign-off),105.1,,8.05,,0,3171.4,18162,SIGNOFF PASS 28 checks; same figures as release_1; IR 0.40%/0.45%; 18.66 mW; 49.9% utilization
 release_2,bsna_top,ce59465 (clean clone),5_1_grt,11.3,,10.0,0,,,,8.66% of M2 to M7
 release_2,bsna_top,ce59465 (clean clone),6_final (sign-off),20.5,,5.54,,0,2858.4,10485,SIGNOFF PASS 30 checks; worst slew 275.4 ps; IR 1.25%/1.43%; 116.9 mW; flat +1.2 ps into u_slice3 and +1.6 ps at the top (PASS); clock report fails on skew
-clock_skew_A,bsna_top,99e1062 (release_2 clone; routed top of release_2),6_final (sign-off),33.5,,9.00,,0,2862.8,10485,clock ECO with delay cells: SIGNOFF PASS 30 checks; flat FAIL -20.9 ps into u_slice3 (rd_bsn[30]); clock report: pins 18.5 ps, top registers 44.2 ps, domain 122.6 ps derated
-clock_skew_B,bsna_top,56ebaff clock ECO given on the command line (copy of the release_2 build),6_final (sign-off),33.5,,9.00,,0,2862.9,10485,delay cells and pin driver sizes: SIGNOFF PASS 30 checks; flat FAIL -20.9 ps into u_slice3; clock report: pins 5.4 ps (pass), top registers 44.2 ps, domain 111.8 ps derated
-clock_skew_C,bsna_top,21d3f59 (release_2 clone),6_final (sign-off),26.5,,9.13,,0,2865.9,10485,B and the partition-input step (buffer halfway): SIGNOFF PASS 30 checks; flat FAIL -0.6 ps into u_slice3 (rd_flush); clock report: pins 5.8 ps (pass), top registers 43.6 ps, domain 112.9 ps derated
-clock_skew_D,bsna_top,57e0cb1 (copy of the release_2 build),6_final (sign-off),7.9,,9.21,,0,2865.9,10485,C with the partition-input buffer beside the pin: SIGNOFF PASS 30 checks; flat FAIL -12.4 ps into u_slice3 (rd_flush); clock report: pins 5.4 ps (pass), top registers 42.9 ps, domain 110.8 ps derated
+clock_skew_A,bsna_top,99e1062 (release_2 clone; routed top of release_2),6_final (sign-off),33.5,,9.00,,0,2862.8,10485,"clock ECO with delay cells: SIGNOFF PASS 30 checks; flat FAIL -20.9 ps into u_slice3 (rd_bsn[30]); clock report: pins 18.5 ps, top registers 44.2 ps, domain 122.6 ps derated"
+clock_skew_B,bsna_top,56ebaff clock ECO given on the command line (copy of the release_2 build),6_final (sign-off),33.5,,9.00,,0,2862.9,10485,"delay cells and pin driver sizes: SIGNOFF PASS 30 checks; flat FAIL -20.9 ps into u_slice3; clock report: pins 5.4 ps (pass), top registers 44.2 ps, domain 111.8 ps derated"
+clock_skew_C,bsna_top,21d3f59 (release_2 clone),6_final (sign-off),26.5,,9.13,,0,2865.9,10485,"B and the partition-input step (buffer halfway): SIGNOFF PASS 30 checks; flat FAIL -0.6 ps into u_slice3 (rd_flush); clock report: pins 5.8 ps (pass), top registers 43.6 ps, domain 112.9 ps derated"
+clock_skew_D,bsna_top,57e0cb1 (copy of the release_2 build),6_final (sign-off),7.9,,9.21,,0,2865.9,10485,"C with the partition-input buffer beside the pin: SIGNOFF PASS 30 checks; flat FAIL -12.4 ps into u_slice3 (rd_flush); clock report: pins 5.4 ps (pass), top registers 42.9 ps, domain 110.8 ps derated"
 stage_1a,bsna_top,b59ade9 (trial clone; release_2 slice and crossbar),3_3_place_gp,,,,,,,,slice stage E2b in: the scan stitch stopped (FLW-9507: clk needs 12 chains of at most 350 flops over its 11 bits)
 stage_1b,bsna_top,f858272 + stage boxes as placement regions (trial clone),4_cts,-567.3,,9.95,,,,,12 clk chains: setup -862.5 ps before repair and -567.3 after it on 1088 endpoints (scan ports and scan pins through buffers strung across the die); stopped in global route
 stage_1c,bsna_top,stage boxes moved after global placement and kept placement buffers removed (trial clone),5_1_grt,-592.0,,,0,,,,scan nets direct; global route read -592.0 ps on 635 output ports (out_data[588] inverter at x = 587 um); stopped
@@ -118,3 +118,8 @@ stage_1,bsna_slice,release_2 database re-signed at 48495f3 (synthesis at the new
 stage_1,bsna_xbar,release_2 database re-signed at 48495f3 (synthesis at the new package byte-identical),6_final (sign-off),105.1,,8.05,,0,3171.4,18162,SIGNOFF PASS 28 checks
 stage_1,bsna_top,f5358cd with TOP_CLOCK_ECO=1 ECO_PIN_STEP=1 (second clone; same database),6_final (sign-off),12.4,,7.47,,0,3378.0,11121,second whole run with the renewed runs/signoff.csv: SIGNOFF PASS 30 checks (record included)
 xbar_clock_eco,bsna_xbar,288f82f with XBAR_CLOCK_ECO=1 (trial clone; release_2 crossbar from its filled route),6_final (sign-off),97.1,,7.90,,0,3177.3,18162,clock ECO sizing the gate and 13 of 20 leaf parents: derated late spread 20.5 to 16.0 ps before routing; routed: make xbar-clock late skew 32.3 ps (21.5 on xbar_06) and sign-off clock skew 32.4 ps (20.3); SIGNOFF PASS 28 checks; kept off
+stage_2,bsna_slice,486deb3 (clean clone; make -j2 signoff THREADS=7),6_final (sign-off),3.55,,5.22,,0,3092.1,19613,SIGNOFF PASS 29 checks; --release PASS 29 checks; netlist byte-identical to release_2's and figures equal
+stage_2,bsna_xbar,486deb3 (clean clone; make -j2 signoff THREADS=7),6_final (sign-off),105.1,,8.05,,0,3171.4,18162,SIGNOFF PASS 28 checks; --release PASS 28 checks; netlist byte-identical to release_2's and figures equal
+stage_2,bsna_top,486deb3 (clean clone; make -j2 signoff THREADS=7),4_cts,23.2,,9.58,,,,,scan ports of u_slice2 and u_slice3 on the east edge; worst slack after the tree stage's repair
+stage_2,bsna_top,486deb3 (clean clone; make -j2 signoff THREADS=7),5_1_grt,13.4,,9.99,0,,,,9.72% of M2 to M7
+stage_2,bsna_top,486deb3 (clean clone; make -j2 signoff THREADS=7),6_final (sign-off),37.5,,9.12,,0,3382.9,11121,make signoff's run: 29 passed and record failed (setup and wire length moved); --record run SIGNOFF PASS 29 checks; --release run SIGNOFF PASS 30 checks (record included); flat timing PASS (setup +5.2 ps and hold +8.1 ps worst); clock report FAIL (domain 118.8 ps derated); scan-sim PASS after the ICGx2 and ICGx4 models

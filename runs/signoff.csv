@@ -17,19 +17,19 @@ bsna_slice,wire_length_um,148522
 bsna_top,bench_aligned_gbps,1151.9
 bsna_top,bench_cycles,2650
 bsna_top,bench_latency_cycles,10
-bsna_top,cell_area_um2,3378.03
+bsna_top,cell_area_um2,3382.85
 bsna_top,core_area_um2,99524.4
 bsna_top,die_area_um2,100480
 bsna_top,excepted_endpoints,456
 bsna_top,exceptions,10
-bsna_top,hold_slack_ns,0.007471
+bsna_top,hold_slack_ns,0.009118
 bsna_top,max_delays_ns,0.889
 bsna_top,period_ns,0.889
-bsna_top,power_mw,117.929
-bsna_top,setup_slack_ns,0.012447
+bsna_top,power_mw,118.96
+bsna_top,setup_slack_ns,0.037518
 bsna_top,synth_cells,11121
 bsna_top,timed_endpoints,25408
-bsna_top,wire_length_um,460549
+bsna_top,wire_length_um,496611
 bsna_xbar,cell_area_um2,3171.38
 bsna_xbar,core_area_um2,6410.91
 bsna_xbar,die_area_um2,6600

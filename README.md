@@ -11,107 +11,107 @@ OpenROAD-flow-scripts as three levels: the aligner slice (`bsna_slice`,
 placed four times, 8 SRAMs each), the crossbar (`bsna_xbar`) and the top
 (`bsna_top`).
 
-**Current build: every level gives SIGNOFF PASS with the slice stage
-E2b**, a register stage in the top in front of each slice that gives the
-pacer's broadcast across the die a cycle of its own (run record
-runs/slice_stage.rst, run stage_1). The top was rebuilt from synthesis at
-commit f5358cd with the clock ECO and the partition-input step, which are
-the defaults from commit bfdf6ff, in a clone that held release_2's slice
-and crossbar databases. Their synthesis at the new commit gave
-byte-identical netlists, and both were signed off again there. Flat timing
-fails by 19.3 ps on one func-mode scan path into `u_slice3` (pending row
-`flat_timing`), and the project's clock report still fails on skew. This
-build was not made by one `make signoff` from a clean checkout. The last
-build made that way is release 1.0 (commit ce59465, run record
-runs/release_2.rst), which has no E2b. Every figure below comes from
-stage_1 unless it names another run.
+**Current build: stage_2, made by one `make -j2 signoff THREADS=7` from a
+clean clone of commit 486deb3** (run record runs/stage_2.rst). The slice
+and the crossbar give SIGNOFF PASS, and so does the top after a `--record`
+run on the same database: the whole sign-off inside `make signoff` passed
+29 of the top's checks and failed only its record check, because the
+rebuilt top's setup and wire length had moved from stage_1's figures in
+runs/signoff.csv. Flat timing now passes in every mode and corner, since
+the scan ports of `u_slice2` and `u_slice3` moved to the east edge (commit
+486deb3). The project's clock report still fails on skew (pending rows
+`clock_insertion`, `slice_clock_skew`, `xbar_clock_skew`). The slice stage
+E2b (run record runs/slice_stage.rst) is in. Every figure below comes
+from stage_2 unless it names another run.
 
 ![Routed top level](doc/images/top_route.png)
 
-*The routed top level (`bsna_top`) of stage_1, on the views of release_2's
-routed slice and crossbar. Its congestion map after the tree is
-doc/images/top_congestion.png. The routed crossbar is in
+*The routed top level (`bsna_top`) of stage_2. Its congestion map after the
+tree is doc/images/top_congestion.png. The routed crossbar is in
 doc/images/xbar_route.png and the routed slice in
 doc/images/slice_route.png.*
 
 ## Status
 
-The results of each level's whole sign-off run in stage_1 are listed
+The results of each level's whole sign-off run in stage_2 are listed
 below.
 
 | Level | Verdict | Setup, SS | Hold, FF | Static drop VDD / VSS | Power | Cells |
 |---|---|---|---|---|---|---|
-| `bsna_slice` | SIGNOFF PASS (29 checks) | +3.6 ps | +5.2 ps | 0.35% / 0.32% | 20.85 mW | 19,613 synthesized, 53.7% utilization |
-| `bsna_xbar` | SIGNOFF PASS (28 checks) | +105.1 ps | +8.1 ps | 0.40% / 0.45% | 18.66 mW | 18,162 synthesized, 49.9% utilization |
-| `bsna_top` | SIGNOFF PASS (30 checks, levels, record, DRC and LVS included) | +12.4 ps | +7.5 ps | 1.43% at the bumps (worse rail) | 117.9 mW | 98,738 in all levels, 21,055 placed at the top |
+| `bsna_slice` | SIGNOFF PASS (29 checks); `--release` PASS | +3.6 ps | +5.2 ps | 0.35% / 0.32% | 20.85 mW | 19,613 synthesized, 53.7% utilization |
+| `bsna_xbar` | SIGNOFF PASS (28 checks); `--release` PASS | +105.1 ps | +8.1 ps | 0.40% / 0.45% | 18.66 mW | 18,162 synthesized, 49.9% utilization |
+| `bsna_top` | SIGNOFF PASS (30 checks in the `--release` run; record, levels, DRC and LVS included) | +37.5 ps | +9.1 ps | 1.43% at the bumps (worse rail) | 119.0 mW | 98,738 logic cells in all levels, 21,158 placed at the top |
 
-The top's first run was made with `--record`, which renewed
-`runs/signoff.csv`; its second whole run, into a folder of its own, gave
-SIGNOFF PASS with 30 checks, the record check included. The slice's first
-run failed only its record check (latency 9 to 10 cycles); after
-`--record --only bench` its second whole run passed. No `--release` run
-was made of stage_1.
+The top's whole sign-off inside `make signoff` passed 29 checks and failed
+its record check (setup +37.5 against +12.4 ps and wire length 496,611
+against 460,549 um in runs/signoff.csv, both from stage_1). After `signoff
+run --record` on the same database (SIGNOFF PASS, 29 checks, record not
+judged) the top's `--release` run gave SIGNOFF PASS with 30 checks, the
+record included. `make handoff` wrote 47 files with their MANIFEST.
 
 Open items:
 
-- Flat timing (`flat_timing`): func setup at SS misses by 19.3 ps from
-  `scan_in[37]` to a scan input of `u_slice3`, and the path from
-  `u_slice3` to `scan_out[39]` keeps 12.5 ps. In func mode the scan ports
-  carry no data, and their 100 ps budget only keeps their wires timed.
-  The scan ports stand on the west edge, about 560 um from `u_slice3`, and
-  the clock ECO clocks the top's registers, from whose mean the port
-  budgets count, 36 ps later than before. Without the clock ECO the top's
-  own sign-off missed by 21.0 ps on `scan_out[39]` (run stage_1_noeco).
-  Every other flat section passes: the `rd_` paths into `u_slice3`, the
-  limit of release 1.0, now start at E2b beside the slice.
 - Clock skew (`clock_insertion`, `slice_clock_skew`, `xbar_clock_skew`):
-  insertion 519.5 ps derated passes against 590, and the partition clock
-  pins now lie within 8.9 ps (passes 14). Skew misses the other shares:
-  61.0 to 61.7 ps inside each slice and 37.3 ps inside the crossbar
-  against 20 nominal, 55.9 ps among the top's registers against 14, and
-  122.9 ps across the domain derated against 100 (152.6 ps in release
-  1.0). About 4% of every insertion (17 to 20 ps of each partition's
-  figure) is the kit's early analysis, which the specification's split
-  does not provide for; the slices' late arrivals alone spread 43.6 ps
-  (runs/clock_skew.rst). The crossbar's row has two recorded attempts, not
-  three. Sign-off's own clocks check passes at every level.
-- Not run on stage_1: `make handoff`, a `--release` run, and one `make
-  signoff` from a clean checkout.
+  insertion 529.8 ps derated passes against 590, and the partition clock
+  pins lie within 9.2 ps (passes 14). Skew misses the other shares: 60.7
+  to 61.4 ps inside each slice and 37.3 ps inside the crossbar against 20
+  nominal, 51.6 ps among the top's registers against 14, and 118.8 ps
+  across the domain derated against 100. About 4% of every insertion (15
+  to 18 ps of each figure) is the kit's early analysis, which the
+  specification's split does not provide for; the slices' late arrivals
+  alone spread 43.6 ps (runs/clock_skew.rst). Each row has three recorded
+  attempts; the crossbar's third, a clock ECO sizing its drivers on
+  extraction (`XBAR_CLOCK_ECO`, off), read 32.3 ps of late skew alone once
+  routed against 21.5 ps without it (runs/clock_skew.rst, section 4).
+  Sign-off's own clocks check passes at every level.
+- `make signoff` stops at the first failed step: in stage_2 that was the
+  top's record check, so the project's checks, the hand-off and the
+  `--record` and `--release` runs were run by hand in the same clone
+  (run record stage_2, sections 4 to 6). `make clock-report` fails
+  whenever it runs.
+- The scan simulation first failed on stage_2's top: two clock gates of
+  size ICGx2 had no simulation model. Models of every size the clock
+  balance may choose were added (commit e1702ba) and it then passed in the
+  same clone; no clean build has been made with that commit.
 
 Changes since release 1.0: the slice stage E2b (latency 10 cycles, the
 on-time and early limits one edge later, interface specification,
 sections 2.3 and 2.4), reviewed as an architecture change (design review,
 findings R19 to R24); a twelfth top `clk` scan chain (scan ports 61 bits);
-in the top's placement, the removal of the buffers that global placement
-kept and the move of stray free cells into their nets' span; stage taps in
-the top's clock tree; and the clock ECO and partition-input step on by
-default (runs/clock_skew.rst for their first runs on release_2's top).
+the scan ports of `u_slice2` and `u_slice3` on the east edge
+(specification, section 6.5); in the top's placement, the removal of the
+buffers that global placement kept and the move of stray free cells into
+their nets' span; stage taps in the top's clock tree; and the clock ECO
+and partition-input step on by default (runs/clock_skew.rst for their
+first runs on release_2's top).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | slice +3.6 ps, crossbar +105.1 ps, top +12.4 ps (sign-off); flat -19.3 ps worst (func-mode scan path into `u_slice3`) | stage_1 |
-| Hold, FF | met | slice +5.2 ps, crossbar +8.1 ps, top +7.5 ps; flat +7.5 ps worst | stage_1 |
-| Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | stage_1, slice |
-| Latency, every lane and route | at most 12 cycles, fixed | 10 cycles (`FIGURE latency_cycles`) | stage_1, slice |
-| Slice size | 18,016 cells planned | 19,613 in sign-off's count, buffers and ties included (18,145 logic cells) | stage_1 |
-| Crossbar size | 15,280 cells planned | 18,162 in sign-off's count (15,280 logic cells) | stage_1 |
-| Top size | 10,237 own cells planned | 11,121 in sign-off's count (10,878 logic cells), with E2b | stage_1 |
-| Utilization (routed) | slice 54%, crossbar 50% | slice 53.7%, crossbar 49.9%, top 51.6% | stage_1 |
-| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | top 1.43% fed at the bumps; slice 0.35% / 0.32%; crossbar 0.40% / 0.45% | stage_1 |
-| Clock insertion | at most 590 ps derated | 519.5 ps | `make clock-report`, stage_1 |
-| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | 122.9 ps across the domain derated; 61.7 ps inside a slice, 37.3 crossbar, 8.9 partition pins (pass), 55.9 top registers | `make clock-report`, stage_1 |
-| Clock-pin slew, TT | at most 60 ps | 39.5 ps worst flat | `make clock-report`, stage_1 |
-| Top congestion | no overflow | 0 overflow at global route, 9.00% of M2 to M7 | stage_1 |
-| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | pass at every level | stage_1 |
-| Sign-off in every mode and corner | SIGNOFF PASS | slice PASS, crossbar PASS, top PASS | stage_1 |
+| Main clock, SS, 5% OCV, uncertainty 25 ps | 889 ps | slice +3.6 ps, crossbar +105.1 ps, top +37.5 ps (sign-off); flat +5.2 ps worst (inside `u_slice0`) | stage_2 |
+| Hold, FF | met | slice +5.2 ps, crossbar +8.1 ps, top +9.1 ps; flat +8.1 ps worst | stage_2 |
+| Aligned throughput | at least 1,150 Gb/s | 1,151.9 Gb/s (`FIGURE aligned_gbps`) | stage_2, slice |
+| Latency, every lane and route | at most 12 cycles, fixed | 10 cycles (`FIGURE latency_cycles`) | stage_2, slice |
+| Slice size | 18,016 cells planned | 19,613 in sign-off's count, buffers and ties included (18,145 logic cells) | stage_2 |
+| Crossbar size | 15,280 cells planned | 18,162 in sign-off's count (15,280 logic cells) | stage_2 |
+| Top size | 10,237 own cells planned | 11,121 in sign-off's count (10,878 logic cells), with E2b | stage_2 |
+| Utilization (routed) | slice 54%, crossbar 50% | slice 53.7%, crossbar 49.9%, top 51.6% | stage_2 |
+| Static IR drop | 3% per rail (2.2% top, 0.8% per partition) | top 1.43% fed at the bumps; slice 0.35% / 0.32%; crossbar 0.40% / 0.45% | stage_2 |
+| Clock insertion | at most 590 ps derated | 529.8 ps | `make clock-report`, stage_2 |
+| Skew | 100 ps, shared 20 / 14 / 14 ps nominal plus 52 ps derate | 118.8 ps across the domain derated; 61.4 ps inside a slice, 37.3 crossbar, 9.2 partition pins (pass), 51.6 top registers | `make clock-report`, stage_2 |
+| Clock-pin slew, TT | at most 60 ps | 39.5 ps worst flat | `make clock-report`, stage_2 |
+| Top congestion | no overflow | 0 overflow at global route, 9.72% of M2 to M7 | stage_2 |
+| Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | pass at every level | stage_2 |
+| Sign-off in every mode and corner | SIGNOFF PASS | slice PASS, crossbar PASS, top PASS | stage_2 |
 
-The project's own checks of stage_1: `make scan-sim` passes (61 chains,
-17,601 flops, and a cut chain in a broken copy of the slice found), `make
-four-state` passes, `make proofs` passes (each proof also fails on its
-broken copy), `make sram-power` passes (worst 1.688 mW of 3.0 mW) and
-`make level-report` passes (SLVT 8.5%, 18.1% and 3.3% of the cells,
-channels at most 11.7 um, latency 10 cycles). `make flat-timing` fails as
-above, and `make clock-report` fails on the skew shares.
+The project's own checks of stage_2: `make flat-timing` passes (func and
+shift, SS, TT and FF, every instance; `u_slice3 in` +66.5 ps where stage_1
+read -19.3 ps), `make scan-sim` passes (61 chains, 17,601 flops, and a cut
+chain in a broken copy of the slice found; after the ICGx2 and ICGx4
+models), `make four-state` passes, `make proofs` passes (each proof also
+fails on its broken copy), `make sram-power` passes (worst 1.688 mW of 3.0
+mW) and `make level-report` passes (SLVT 8.5%, 18.1% and 3.4% of the
+cells, channels at most 11.7 um, latency 10 cycles). `make clock-report`
+fails on the skew shares.
 
 Budgets: version 2 is the default, the single revision from the flat run
 of top_09 on version 1 (specification, section 5.5; runs/budgets_v2.rst),
@@ -144,14 +144,15 @@ needs the Debian package `rumur`.
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
-commit 391aa1e, with an empty HOME, `.ci/run` passed in 27 minutes on 4
-threads, beside a sign-off run of the top; the later commits change only
-the README and run records.
+commit 9ecd749, with an empty HOME, `.ci/run` passed in 22 minutes on 4
+threads, beside the top's sign-off of stage_2.
 
-`make signoff` stops at the first project check that fails. In release
-1.0 that was `make clock-report` (the open skew items), so `make handoff`
-was run by hand after it (runs/release_2.rst). With E2b `make
-flat-timing` fails as well.
+`make signoff` stops at the first step that fails. In stage_2 that was the
+top's whole sign-off, on its record check alone, since the rebuilt top's
+figures had moved; after `signoff run signoff/bsna_top.toml --record` the
+project's checks and `make handoff` were run by hand (runs/stage_2.rst).
+Once they run, `make clock-report` fails on the open skew items and stops
+it before the hand-off, as in release 1.0 (runs/release_2.rst).
 
 ## Documents
 
