@@ -98,7 +98,7 @@ The hold slack of the same inputs at FF fell with the shorter wires (for
        then ``make scan-sim`` again with the clock gate models (section 4)
    * - 17:57 to 18:25
      - ``signoff run --release`` on the top (section 5)
-   * - 18:25 to 18:28
+   * - 18:25 to 18:26
      - ``make handoff THREADS=7``
 
 The record check compares each figure with runs/signoff.csv, which held

@@ -144,8 +144,8 @@ needs the Debian package `rumur`.
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
-commit 9ecd749, with an empty HOME, `.ci/run` passed in 22 minutes on 4
-threads, beside the top's sign-off of stage_2.
+commit 3ceb871, with an empty HOME, `.ci/run` passed in 30 minutes on 4
+threads; the later commit changes only the README and a run record.
 
 `make signoff` stops at the first step that fails. In stage_2 that was the
 top's whole sign-off, on its record check alone, since the rebuilt top's
