@@ -251,7 +251,11 @@ sign-off runs read. LEVEL stands for the level's name.
    * - ``MANIFEST``
      - text
      - The commit, each level's sign-off verdict and the databases it read,
+       the result (pass or fail) of each step of the ``make signoff`` run
+       that wrote the folder (the top's sign-off and each project check),
        the files that rest on estimates, and the SHA-256 of every file.
+       After a ``make handoff`` of its own it says that the steps were not
+       recorded.
 
 The slice's Liberty views and the top's rest on the SRAM's typical-only
 view at every corner, and the top's on the partitions' views; MANIFEST

@@ -6,24 +6,53 @@
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_LEVELS  := bsna_slice bsna_xbar bsna_top
 
-.PHONY: signoff signoff-top handoff
+.PHONY: signoff signoff-top signoff-step-checks handoff
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
 # Each partition is built to GDS and signed off first, since the top's
-# levels check reads their runs. The project's own checks follow on the
-# final netlists, the flat ones on sign-off's parasitics of each corner,
-# and every step stops the build on a failure.
+# levels check reads their runs; a partition's failed sign-off stops the
+# build there. From the top's whole sign-off on, every step runs even when
+# one before it failed, so that one make gives every verdict and the
+# hand-off views: the top's sign-off, then the project's own checks on the
+# final netlists (the flat ones on sign-off's parasitics of each corner),
+# then the hand-off, whose MANIFEST lists each step's result. make signoff
+# fails at the end, naming each failed step, when any step failed.
+SIGNOFF_STEPS      := $(CHECKS_BUILD)/signoff_steps
+SIGNOFF_STEP_NAMES := signoff-top scan-sim four-state flat-timing clock-report level-report \
+                      sram-power proofs
+
 signoff-top: top-eco
 	$(SIGNOFF) run signoff/bsna_top.toml -j $(THREADS)
 
+# signoff-step-NAME runs make NAME and writes pass or fail to
+# $(SIGNOFF_STEPS)/NAME; it fails only when it cannot write that file.
+signoff-step-%:
+	@mkdir -p $(SIGNOFF_STEPS)
+	@if $(MAKE) --no-print-directory $* CHECKS_FROM=signoff; then result=pass; else result=fail; fi; \
+	echo "$$result" > $(SIGNOFF_STEPS)/$*; echo "signoff: make $* $$result"
+
+# The three checks on the flat sessions share them, so they run in turn.
+signoff-step-checks:
+	$(MAKE) --no-print-directory signoff-step-flat-timing
+	$(MAKE) --no-print-directory signoff-step-clock-report
+	$(MAKE) --no-print-directory signoff-step-level-report
+
 signoff: slice-signoff xbar-signoff
 	$(MAKE) --no-print-directory top-abstracts
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory scan-sim four-state checks sram-power proofs CHECKS_FROM=signoff
-	$(MAKE) --no-print-directory handoff
+	@rm -rf $(SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory signoff-step-signoff-top
+	$(MAKE) --no-print-directory signoff-step-scan-sim signoff-step-four-state signoff-step-checks \
+	  signoff-step-sram-power signoff-step-proofs
+	@status=0; $(MAKE) --no-print-directory handoff HANDOFF_STEPS=$(SIGNOFF_STEPS) || status=1; \
+	failed=""; for step in $(SIGNOFF_STEP_NAMES); do \
+	  test "$$(cat $(SIGNOFF_STEPS)/$$step 2>/dev/null)" = pass || failed="$$failed $$step"; \
+	done; \
+	test $$status -eq 0 || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -39,7 +68,9 @@ signoff: slice-signoff xbar-signoff
 # kit's lists named for the flow's own make to expand, into a folder of
 # their own, so that its netlist does not replace sign-off's. The flat timing
 # reports of the last make flat-timing go into flat_timing. MANIFEST gives
-# the commit, each level's sign-off verdict and the checksum of every file.
+# the commit, each level's sign-off verdict, the result of each step of
+# make signoff (HANDOFF_STEPS, which make signoff sets; a make handoff of
+# its own says that they were not recorded) and the checksum of every file.
 HANDOFF_RESULTS_bsna_slice = $(SLICE_RESULTS)
 HANDOFF_RESULTS_bsna_xbar  = $(XBAR_RESULTS)
 HANDOFF_RESULTS_bsna_top   = $(TOP_RESULTS)
@@ -98,4 +129,5 @@ handoff: top-abstracts
 	  take $(FLAT_DIR)/$$session.paths $(HANDOFF)/flat_timing/$$session.paths; \
 	done
 	$(PYTHON) flow/checks/manifest.py --folder $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
-	  --levels '$(HANDOFF_LEVELS)' --reports flat_timing --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with uncommitted changes')"
+	  --levels '$(HANDOFF_LEVELS)' --reports flat_timing \
+	  $(if $(HANDOFF_STEPS),--steps $(HANDOFF_STEPS) --step-names '$(SIGNOFF_STEP_NAMES)') --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with uncommitted changes')"

@@ -4,13 +4,16 @@
 # MANIFEST of the hand-off folder
 # ============================================================================
 """Writes FOLDER/MANIFEST: the commit, each level's sign-off run (verdict,
-release flag and the checksums of the databases it read), the files that
-rest on estimates, and the SHA-256 of every file in the folder.
+release flag and the checksums of the databases it read), the result of
+each step of make signoff when its folder of step results is given, the
+files that rest on estimates, and the SHA-256 of every file in the folder.
 
 Fails when a level's folder or its sign-off report is missing, when a
 sign-off report does not parse or lacks its verdict, when a level's GDS
-is not the one that its sign-off run read, or when the folder holds a
-file of no level.
+is not the one that its sign-off run read, when the folder holds a file
+of no level, or, when step results are given, when a named step has no
+result, a result is neither pass nor fail, or a result belongs to no named
+step.
 """
 
 import argparse
@@ -50,6 +53,10 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--reports", default="",
                         help="folders of reports that belong to no level")
+    parser.add_argument("--steps", type=pathlib.Path,
+                        help="folder of make signoff's step results, one file per step")
+    parser.add_argument("--step-names", default="",
+                        help="the steps whose results the folder must hold")
     args = parser.parse_args()
 
     levels = args.levels.split()
@@ -81,6 +88,28 @@ def main():
             fail(f"{report} names {len(signed)} GDS files of {level}")
         if not gds.is_file() or sha256(gds) != signed[0]:
             fail(f"{gds} is not the GDS that the sign-off run of {level} read")
+
+    if args.steps is None:
+        if args.step_names:
+            fail("--step-names needs --steps")
+        lines.append("# make signoff steps: not recorded (make handoff run on its own)")
+    else:
+        names = args.step_names.split()
+        if not names:
+            fail("--steps needs --step-names")
+        if not args.steps.is_dir():
+            fail(f"the step results folder {args.steps} is missing")
+        for path in sorted(args.steps.iterdir()):
+            if path.name not in names:
+                fail(f"{path} belongs to no named step")
+        for name in names:
+            try:
+                result = (args.steps / name).read_text().strip()
+            except OSError as error:
+                fail(f"step {name} has no result: {error}")
+            if result not in ("pass", "fail"):
+                fail(f"step {name}: result '{result}' is neither pass nor fail")
+            lines.append(f"# make signoff step {name}: {result}")
 
     files = sorted(path for path in args.folder.rglob("*")
                    if path.is_file() and path.name != "MANIFEST")

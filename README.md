@@ -134,7 +134,7 @@ needs the Debian package `rumur`.
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make model-test` | the Python reference model's scenarios |
 | `make slice-final`, `make xbar-final`, `make top-eco` | each level to its final GDS, stage by stage (`-cts`, `-grt`, `-route` targets too; `make top-final` is the top before its ECO) |
-| `make signoff` | every level to GDS, `signoff run` whole on each, then the project's own checks (proofs included) and the hand-off views |
+| `make signoff` | every level to GDS, `signoff run` whole on each, then the project's own checks (proofs included) and the hand-off views with each step's result in MANIFEST; fails at the end when any step failed |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty (slow, fast, typical), sign-off's netlist, SPEF at SS, TT and FF and SDC of func and shift for each level, and the flat timing reports, in `build/handoff` with a MANIFEST |
 | `make scan-sim`, `make four-state` | scan shift through every chain on the final netlists; the four-state reset check |
 | `make proofs` | the SymbiYosys proofs, each also run on a broken copy that must fail |
@@ -147,12 +147,15 @@ needs the Debian package `rumur`.
 commit 3ceb871, with an empty HOME, `.ci/run` passed in 30 minutes on 4
 threads; the later commit changes only the README and a run record.
 
-`make signoff` stops at the first step that fails. In stage_2 that was the
-top's whole sign-off, on its record check alone, since the rebuilt top's
-figures had moved; after `signoff run signoff/bsna_top.toml --record` the
-project's checks and `make handoff` were run by hand (runs/stage_2.rst).
-Once they run, `make clock-report` fails on the open skew items and stops
-it before the hand-off, as in release 1.0 (runs/release_2.rst).
+`make signoff` stops when a partition's sign-off fails. From the top's
+whole sign-off on, every step runs even when one before it failed: the
+top's sign-off, scan-sim, four-state, flat-timing, clock-report,
+level-report, sram-power and proofs, then the hand-off, whose MANIFEST
+gives each step's result; the make then fails, naming each failed step.
+With the skew items open, `make clock-report` fails and so does `make
+signoff`. Up to stage_2 it stopped at the first failed step (in stage_2
+the top's record check, runs/stage_2.rst), and the steps after it were
+run by hand.
 
 ## Documents
 
