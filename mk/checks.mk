@@ -203,18 +203,34 @@ sram-power:
 # Flow timing of a routed level, as its ECO loads it
 # ----------------------------------------------------------------------------
 
-# AGREE_LEVEL=slice or top, AGREE_ORDER=spef_first (the ECO's order) or
-# sdc_first (the order before), on the level's final database. The worst
+# AGREE_LEVEL=slice, xbar or top, AGREE_ORDER=spef_first (the ECO's order)
+# or sdc_first (the order before), on the level's final database. The worst
 # paths per corner go to the log, for comparison with sign-off's.
+# AGREE_MODE=flow (default) reads the SDC as the flow and its ECO read it,
+# with scan_en and test_mode free; func or shift reads it in sign-off's
+# mode, with their case analysis, for a figure like sign-off's.
 AGREE_LEVEL ?= slice
 AGREE_ORDER ?= spef_first
+AGREE_MODE  ?= flow
 AGREE_CONFIG_slice = $(ROOT)/flow/slice/config.mk
+AGREE_CONFIG_xbar  = $(ROOT)/flow/xbar/layout.mk
 AGREE_CONFIG_top   = $(ROOT)/flow/top/layout.mk
 AGREE_SDC_slice    = $(ROOT)/flow/slice/bsna_slice.sdc
+AGREE_SDC_xbar     = $(ROOT)/flow/xbar/bsna_xbar.sdc
 AGREE_SDC_top      = $(ROOT)/flow/top/bsna_top.sdc
+ifeq ($(AGREE_CONFIG_$(AGREE_LEVEL)),)
+  $(error AGREE_LEVEL is '$(AGREE_LEVEL)': use slice, xbar or top)
+endif
+ifeq ($(filter $(AGREE_MODE),flow func shift),)
+  $(error AGREE_MODE is '$(AGREE_MODE)': use flow, func or shift)
+endif
+AGREE_ENV_flow  =
+AGREE_ENV_func  = SIGNOFF_MODE=func
+AGREE_ENV_shift = SIGNOFF_MODE=shift
 .PHONY: eco-agreement
 eco-agreement:
-	$(ORFS_LAYOUT) DESIGN_CONFIG=$(AGREE_CONFIG_$(AGREE_LEVEL)) WORK_HOME=$(BUILD)/$(AGREE_LEVEL) \
-	    run RUN_SCRIPT=$(CHECKS_DIR)/eco_agreement.tcl RUN_LOG_NAME_STEM=agree_$(AGREE_ORDER) \
+	$(AGREE_ENV_$(AGREE_MODE)) $(ORFS_LAYOUT) DESIGN_CONFIG=$(AGREE_CONFIG_$(AGREE_LEVEL)) \
+	    WORK_HOME=$(BUILD)/$(AGREE_LEVEL) run RUN_SCRIPT=$(CHECKS_DIR)/eco_agreement.tcl \
+	    RUN_LOG_NAME_STEM=agree_$(AGREE_ORDER)_$(AGREE_MODE) \
 	    AGREE_ODB=$(call checks_results,$(AGREE_LEVEL))/6_final.odb AGREE_ORDER=$(AGREE_ORDER) \
-	    AGREE_OUT=$(CHECKS_BUILD)/agree_$(AGREE_LEVEL) BSNA_SDC_FILE=$(AGREE_SDC_$(AGREE_LEVEL))
+	    AGREE_OUT=$(CHECKS_BUILD)/agree_$(AGREE_LEVEL)_$(AGREE_MODE) BSNA_SDC_FILE=$(AGREE_SDC_$(AGREE_LEVEL))

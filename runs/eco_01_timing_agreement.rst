@@ -112,4 +112,92 @@ the repaired database in this record; the next whole runs of the top and
 the slice give that comparison. The crossbar's ECO (flow/xbar/eco.tcl),
 which reads a SPEF written by a stage of its own, took the same order of
 loading, but the crossbar was not built again with it, and its agreement
-was not measured.
+was not measured. Section 5 gives both comparisons, on the final databases of the
+clean build stage_2.
+
+5. Agreement on the clean build stage_2
+=======================================
+
+``make eco-agreement`` (SPEF first, as the ECO stages load a design) was
+run on the final database of each level of stage_2 (the clean build of
+commit 486deb3, run record stage_2), in that build's folder, once in the
+flow's own reading of the SDC and once with ``AGREE_MODE=func``, which
+reads it in sign-off's func mode. The crossbar was added to the target for
+this. Each run is one session with the slow and fast corners loaded.
+Sign-off's figures are those of the same databases' whole sign-off runs
+(the top's ``--release`` run), func mode. Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and figure
+     - Flow's SDC
+     - Sign-off's func mode
+     - Sign-off
+   * - slice setup SS
+     - +3.5
+     - +3.5
+     - +3.55
+   * - slice hold SS
+     - +29.6
+     - +29.6
+     - +29.57
+   * - slice setup FF
+     - +83.6
+     - +83.6
+     - +83.52
+   * - slice hold FF
+     - +5.3
+     - +5.3
+     - +5.22
+   * - crossbar setup SS
+     - +43.7
+     - +105.1
+     - +105.08
+   * - crossbar hold SS
+     - +18.8
+     - +18.8
+     - +18.49
+   * - crossbar setup FF
+     - +164.2
+     - +199.9
+     - +200.22
+   * - crossbar hold FF
+     - +8.1
+     - +8.1
+     - +8.05
+   * - top setup SS (``clk``)
+     - +34.1
+     - +34.1
+     - +37.52
+   * - top hold SS
+     - +10.8
+     - +10.8
+     - +14.15
+   * - top setup FF (``clk``)
+     - +218.4
+     - +218.4
+     - +220.53
+   * - top hold FF
+     - +9.1
+     - +9.1
+     - +9.12
+
+The slice and the crossbar agree within 0.4 ps in sign-off's mode. The
+crossbar's setup in the flow's own reading is worse because that reading
+leaves ``scan_en`` free (bsna_xbar.sdc), so its paths to the scan enables
+(``lane_in[1][128]`` SE, +43.7 ps) are timed, which func mode holds at 0:
+the flow's reading is stricter, not another extraction. The top agrees
+within 3.4 ps, on the same endpoints as sign-off's: setup on
+``rx_valid[4]`` into ``u_lane_inputs.lane_valid[4]`` and hold on
+``scan_in[50]`` into ``u_read_delay.late_bsn[61]``, both input-port paths,
+whose budgets are referred to the register mean (``at_mean_arrival``).
+The likely cause is the reference pin picked in a session with two
+corners, as for the slice in section 3; that was not checked.
+
+The ECO stages' own last figures in the same build, from their logs, were:
+the slice's ECO +3.5 ps setup and +5.7 ps hold (sign-off +3.55 and +5.22
+ps), the top's last ECO round +33.8 ps setup and +9.1 ps hold (sign-off
++37.5 and +9.1 ps). The crossbar's ECO logs its figures only before each
+round (``eco: before``), not after its last reroute. The typical corner
+was not compared.

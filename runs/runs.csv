@@ -123,3 +123,6 @@ stage_2,bsna_xbar,486deb3 (clean clone; make -j2 signoff THREADS=7),6_final (sig
 stage_2,bsna_top,486deb3 (clean clone; make -j2 signoff THREADS=7),4_cts,23.2,,9.58,,,,,scan ports of u_slice2 and u_slice3 on the east edge; worst slack after the tree stage's repair
 stage_2,bsna_top,486deb3 (clean clone; make -j2 signoff THREADS=7),5_1_grt,13.4,,9.99,0,,,,9.72% of M2 to M7
 stage_2,bsna_top,486deb3 (clean clone; make -j2 signoff THREADS=7),6_final (sign-off),37.5,,9.12,,0,3382.9,11121,make signoff's run: 29 passed and record failed (setup and wire length moved); --record run SIGNOFF PASS 29 checks; --release run SIGNOFF PASS 30 checks (record included); flat timing PASS (setup +5.2 ps and hold +8.1 ps worst); clock report FAIL (domain 118.8 ps derated); scan-sim PASS after the ICGx2 and ICGx4 models
+eco_agree_2,bsna_slice,stage_2's 6_final.odb; mk/checks.mk with AGREE_MODE,6_final (flow timing),3.5,,5.3,,,,,make eco-agreement AGREE_MODE=func: setup SS and hold FF within 0.1 ps of sign-off's (run record eco_01 section 5)
+eco_agree_2,bsna_xbar,stage_2's 6_final.odb; mk/checks.mk with AGREE_MODE,6_final (flow timing),105.1,,8.1,,,,,make eco-agreement AGREE_LEVEL=xbar AGREE_MODE=func: within 0.4 ps of sign-off's; the flow's own reading (scan_en free) reads setup +43.7 ps on scan enables
+eco_agree_2,bsna_top,stage_2's 6_final.odb; mk/checks.mk with AGREE_MODE,6_final (flow timing),34.1,,9.1,,,,,make eco-agreement AGREE_LEVEL=top AGREE_MODE=func: setup SS 3.4 ps under sign-off's +37.5 and hold SS 3.4 ps under its +14.2 on the same input-port endpoints; hold FF equal

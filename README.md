@@ -138,7 +138,7 @@ needs the Debian package `rumur`.
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty (slow, fast, typical), sign-off's netlist, SPEF at SS, TT and FF and SDC of func and shift for each level, and the flat timing reports, in `build/handoff` with a MANIFEST |
 | `make scan-sim`, `make four-state` | scan shift through every chain on the final netlists; the four-state reset check |
 | `make proofs` | the SymbiYosys proofs, each also run on a broken copy that must fail |
-| `make eco-agreement` | the flow's timing of a routed level loaded as its ECO loads it, for comparison with sign-off's |
+| `make eco-agreement` | the flow's timing of a routed level (`AGREE_LEVEL` slice, xbar or top) loaded as its ECO loads it, in the flow's reading of the SDC or sign-off's mode (`AGREE_MODE=func`), for comparison with sign-off's (run record eco_01, section 5) |
 | `make flat-timing`, `make clock-report`, `make level-report`, `make sram-power` | flat timing of all levels with each instance's SPEF at SS, TT and FF; insertion, skew and clock slew, with each skew figure's parts for information; SLVT share, utilization, channels and latency; each SRAM's power from the slice's sign-off run (`CHECKS_FROM=signoff` reads the sign-off runs' netlists and parasitics) |
 | `make budget-sides` | each side's time on the worst flat path of every port group, and the delays that balance the sides (the basis of version 2) |
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
