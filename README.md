@@ -168,3 +168,5 @@ run by hand.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something.
+- `runs/closure.rst`: the misses of the first full pass, class by class,
+  with the fix, its run records and the figure of the last clean build.
