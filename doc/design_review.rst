@@ -124,7 +124,9 @@ run of the top-level testbench.
        64% against 54%.
      - serious
      - Cores are sized from the synthesized area times 1.2 plus the SRAMs
-       (slice 143 by 69 µm, crossbar about 6,600 µm²).
+       (slice 143 by 69 µm, crossbar about 6,600 µm²). The slice's outline
+       was later set from 54% of the routed slice's cells, taps and SRAMs,
+       143 by 72 µm (specification, Floorplan, section 6.2).
      - Sign-off placement utilization at the first placement and on the
        routed database of each level.
    * - R10
@@ -132,7 +134,9 @@ run of the top-level testbench.
        tracks on its centre line, and a map of j to j+8 needs 1,040 wires
        across it.
      - serious
-     - Crossbar about 110 by 60 µm (1,640 tracks), die about 628 by 157 µm.
+     - Crossbar about 110 by 60 µm (1,640 tracks), die about 628 by 157 µm,
+       later 628 by 160 µm with the taller slice (specification,
+       Floorplan, section 6.1).
      - Global route of the crossbar with no overflow, congestion map in
        doc/images (xbar_congestion.png).
    * - R11
@@ -310,7 +314,7 @@ second review.
      - document
      - The specification, sections 10.1 and 10.5, name E2b, its reason and
        its commits.
-     - This review.
+     - No test applies, since the fix is to the documents alone.
 
 Cases that were worked through and showed no fault are listed below.
 
