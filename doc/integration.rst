@@ -75,7 +75,7 @@ pins on the east edge are on M4, from south to north.
      - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``,
        ``scan_in[60:40]``, ``scan_out[60:40]``, in bit order, each
        ``scan_in`` before its ``scan_out``
-     - 82
+     - 84
      - west, y = 150 to 80 µm
      - M4
    * - Test, chains of ``u_slice2`` and ``u_slice3``

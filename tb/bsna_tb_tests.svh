@@ -688,7 +688,7 @@
         2:       far = read_bsn + 64'd39 + spread;
         default: far = read_bsn - 64'd25 - spread;
       endcase
-      void'(place_words(l, far, burst_t0 + 64 * k + 2 + l % 4, 32, 31, 1'b1));
+      void'(place_words(l, far, burst_t0 + 64 * k + 3 + l % 4, 32, 31, 1'b1));
     end
   endfunction
 
@@ -761,9 +761,10 @@
     end
     group_end();
 
-    // Whole blocks far outside the window start 2 to 5 edges after each
+    // Whole blocks far outside the window start 3 to 6 edges after each
     // reference start word, so they are judged on the held window, and end
-    // well before the next read start. The read BSNs end in 4 to 7, so the
+    // well before the next read start. A start 2 edges after it is judged
+    // at the window's move, on the read BSN. The read BSNs end in 4 to 7, so the
     // entries of blocks 0 and 1 lie at or above the base's low bits and
     // those of blocks 2 and 3 below them.
     group_begin("blocks far outside the window");
