@@ -246,8 +246,9 @@ sign-off runs read. LEVEL stands for the level's name.
        reference pin at the level's mean clock arrival.
    * - ``flat_timing/``
      - text
-     - The flat timing reports of every mode and corner (section 8), with
-       the netlists and parasitics that they read.
+     - The flat timing reports of every mode and corner (section 8). The
+       report names the netlists and parasitics that it read, which are
+       the levels' files above.
    * - ``MANIFEST``
      - text
      - The commit, each level's sign-off verdict and the databases it read,
