@@ -21,7 +21,7 @@ Item                 Value
 Outline              628 µm by 160 µm, origin at the south-west
 Signal layers        M1 to M7
 Supply layers        M8 and M9 mesh, VDD and VSS, one domain
-Cells as placed      about 105,000 and 32 SRAMs
+Cells as placed      134,734 (98,738 logic cells) and 32 SRAMs, stage_3
 Kit                  ASAP7
 ===================  ==================================================
 
@@ -265,10 +265,10 @@ marks them as estimates.
 8. Known limits and open items
 ==============================
 
-Every level passes sign-off in the release build (run record release_2,
-commit ce59465), and flat timing passes. The items below are open at the
-figures of that build, and the clock items stand in the sign-off's list of
-pending items with their cause.
+Every level passes sign-off in the clean build stage_3 (run record
+stage_3, commit b6bd970), and flat timing passes in every mode and corner.
+The clock skew below is open at the figures of that build, and stands in
+the sign-off's list of pending items with its cause.
 
 .. list-table::
    :header-rows: 1
@@ -277,27 +277,23 @@ pending items with their cause.
    * - Item
      - Figure
    * - Clock skew
-     - 152.6 ps across the ``clk`` domain derated against 100 ps, and the
-       nominal shares missed inside the slices (61.6 ps), the crossbar
-       (38.9 ps), between partition pins (36.7 ps) and among the top's
-       registers (49.5 ps). The insertion of 520.7 ps derated is within
-       its 590 ps.
-   * - Flat margin into slice 3
-     - +1.2 ps at SS on the pacer's ``rd_bsn`` broadcast from the west
-       units, with version 2 of the partition budgets. The partition views
-       take their constraints at 0 ps input slew (specification, section
-       5.6), so the top's own sign-off reads this path better than flat
-       timing does.
-   * - Flat margin at the top's inputs
-     - +1.6 ps at SS from ``rx_valid`` into the lane input registers
-       against the 470 ps input budget. The top's own sign-off reads it
-       about 34 ps better, because the top's registers, from whose mean
-       the budgets count there, are clocked before the partitions'.
+     - 118.8 ps across the ``clk`` domain derated against 100 ps, and the
+       nominal shares missed inside the slices (60.7 to 61.4 ps), the
+       crossbar (37.3 ps) and among the top's registers (51.6 ps). The
+       partition clock pins lie within 9.2 ps and the insertion of 529.8
+       ps derated is within its 590 ps.
+   * - Flat margin
+     - The worst flat setup is +5.2 ps at SS, inside ``u_slice0``, as in
+       the slice's own sign-off (+3.6 ps). The partition views take their
+       constraints at 0 ps input slew (specification, section 5.6), so the
+       top's own sign-off can read a path at a partition's boundary better
+       than flat timing does. Flat timing, not the views, is the figure to
+       use at the boundary.
 
 The registers that sample and drive the ports are the top's own. The mean
-clock arrival of the top's 3,587 registers from ``clk`` is 416.5 ps nominal
-at SS (437.3 ps derated late) in the release build (release_2), and the link receivers
-and the adder chain balance to it (section 3).
+clock arrival of the top's 3,994 registers from ``clk`` is 469.1 ps nominal
+at SS (492.5 ps derated late) in stage_3, and the link receivers and the
+adder chain balance to it (section 3).
 
 The flat timing reports in the hand-off give, for each mode and corner,
 the worst path of each partition, of each partition's boundary in each

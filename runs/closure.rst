@@ -8,7 +8,8 @@ levels (top_07), with flat timing failing and the clock targets missed
 widely. Each class of miss was then fixed at its cause, and each has a run
 record of its own. This record lists the classes with the figure of the
 first pass, the fix and its records, and the figure of the clean build
-stage_2 (run record stage_2), in which every level gives SIGNOFF PASS.
+stage_3 (run record stage_3), in which every level gives SIGNOFF PASS in
+the runs of ``make signoff`` itself. Its figures are equal to stage_2's.
 
 1. Classes
 ==========
@@ -20,7 +21,7 @@ stage_2 (run record stage_2), in which every level gives SIGNOFF PASS.
    * - Class
      - First pass
      - Fix (run records)
-     - stage_2
+     - stage_3
    * - Top data flow (setup)
      - flat setup -120.9 ps into ``u_slice3`` (``rd_bsn``); top -71.4 ps
        after its ECO; ``cnt_ack`` -31.5 ps (top_07)
@@ -41,7 +42,8 @@ stage_2 (run record stage_2), in which every level gives SIGNOFF PASS.
        reads the SPEF at each corner, and reads the SDC on the extracted
        design (eco_01, sections 1 to 4).
      - flow's timing in func mode within 0.4 ps of sign-off's on the slice
-       and the crossbar and within 3.4 ps on the top (eco_01, section 5)
+       and the crossbar and within 3.4 ps on the top, on stage_2's equal
+       databases (eco_01, section 5)
    * - Clock distribution
      - insertion 600.9 ps derated; skew 191.4 ps across the domain, 122.7
        ps among the top's registers, 28.5 ps at the partition pins, 113 to

@@ -126,3 +126,8 @@ stage_2,bsna_top,486deb3 (clean clone; make -j2 signoff THREADS=7),6_final (sign
 eco_agree_2,bsna_slice,stage_2's 6_final.odb; mk/checks.mk with AGREE_MODE,6_final (flow timing),3.5,,5.3,,,,,make eco-agreement AGREE_MODE=func: setup SS and hold FF within 0.1 ps of sign-off's (run record eco_01 section 5)
 eco_agree_2,bsna_xbar,stage_2's 6_final.odb; mk/checks.mk with AGREE_MODE,6_final (flow timing),105.1,,8.1,,,,,make eco-agreement AGREE_LEVEL=xbar AGREE_MODE=func: within 0.4 ps of sign-off's; the flow's own reading (scan_en free) reads setup +43.7 ps on scan enables
 eco_agree_2,bsna_top,stage_2's 6_final.odb; mk/checks.mk with AGREE_MODE,6_final (flow timing),34.1,,9.1,,,,,make eco-agreement AGREE_LEVEL=top AGREE_MODE=func: setup SS 3.4 ps under sign-off's +37.5 and hold SS 3.4 ps under its +14.2 on the same input-port endpoints; hold FF equal
+stage_3,bsna_slice,b6bd970 (clean clone; make -j2 signoff THREADS=7),6_final (sign-off),3.55,,5.22,,0,3092.1,19613,SIGNOFF PASS 29 checks; --release PASS 29 checks; netlists byte-identical to stage_2's and figures equal
+stage_3,bsna_xbar,b6bd970 (clean clone; make -j2 signoff THREADS=7),6_final (sign-off),105.1,,8.05,,0,3171.4,18162,SIGNOFF PASS 28 checks; --release PASS 28 checks; netlists byte-identical to stage_2's and figures equal
+stage_3,bsna_top,b6bd970 (clean clone; make -j2 signoff THREADS=7),5_1_grt,13.4,,9.99,0,,,,9.72% of M2 to M7; same as stage_2
+stage_3,bsna_top,b6bd970 (clean clone; make -j2 signoff THREADS=7),6_final (sign-off),37.5,,9.12,,0,3382.9,11121,make signoff's own run SIGNOFF PASS 30 checks (record included); 6_final.odb byte-identical to stage_2's; every project check passes but clock-report (domain 118.8 ps derated); make signoff wrote the hand-off and failed on clock-report alone
+mut_top_1,bsna_top,b9bb372 (testbench far blocks one edge later),bench and mutants,,,,,,,,signoff --only design bench coverage mutants: control mutants 19 of 20 and all 29 of 30; held_equal of lane 8 caught by +test=blocks
