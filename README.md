@@ -149,9 +149,8 @@ needs the Debian package `rumur`.
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
-commit fc83662, with an empty HOME, `.ci/run` passed in 29 minutes on 4
-threads; the later commits change only documents, run records, the run
-table and the text of the pending rows.
+commit 424d9f0, with an empty HOME, `.ci/run` passed in 28 minutes on 4
+threads; the later commit changes only the README.
 
 `make signoff` stops when a partition's sign-off fails. From the top's
 whole sign-off on, every step runs even when one before it failed: the
