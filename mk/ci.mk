@@ -60,7 +60,7 @@ bumps-check:
 # it needs that step's result, and make ci fails at the end naming the
 # failed steps and printing their logs.
 CI_LOGS   := $(BUILD)/ci
-CI_STEPS  := bumps-check model-test four-state \
+CI_STEPS  := bumps-check model-test four-state view-arcs-cases sram-power-cases \
              signoff-fast-bsna_slice signoff-fast-bsna_xbar signoff-fast-bsna_top \
              slice-gp slice-ci slice-ci-cases slice-place \
              xbar-synth xbar-gp xbar-ci xbar-place \

@@ -97,7 +97,42 @@ define HANDOFF_COPY
 
 endef
 
-handoff: top-abstracts
+# ----------------------------------------------------------------------------
+# Timing arcs of the hand-off's Liberty views
+# ----------------------------------------------------------------------------
+
+# Every clocked port of a level's Liberty view needs an arc to its clock,
+# and each clock of the level must be a clock pin of the view; a view
+# written without one of the level's clocks has neither. view_arcs.py is
+# first run on the bad input: the view of tests/cases/view_two_flop.v
+# written with clk alone, as write_views.tcl wrote the top's views before it
+# created ring_clk, must fail, and the view written with both clocks must
+# pass.
+VIEW_CLOCKS_bsna_slice := clk
+VIEW_CLOCKS_bsna_xbar  := clk
+VIEW_CLOCKS_bsna_top   := clk ring_clk
+VIEW_CASES             := $(CHECKS_BUILD)/view_cases
+
+.PHONY: view-arcs-cases
+view-arcs-cases:
+	@rm -rf $(VIEW_CASES); mkdir -p $(VIEW_CASES)
+	@for case in clk_only:'clk 889' both:'clk 889 ring_clk 10000'; do \
+	  name=$${case%%:*}; \
+	  VIEW_CASE_LIB=$(CHECKS_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  VIEW_CASE_NETLIST=$(ROOT)/tests/cases/view_two_flop.v VIEW_CLOCKS="$${case#*:}" \
+	  VIEW_CASE_OUT=$(VIEW_CASES)/$$name.lib $(STA) -no_init -no_splash -exit $(CHECKS_DIR)/view_case.tcl \
+	    > $(VIEW_CASES)/$$name.sta.log 2>&1 || { cat $(VIEW_CASES)/$$name.sta.log; exit 1; }; \
+	done
+	@$(PYTHON) $(CHECKS_DIR)/view_arcs.py --lib $(VIEW_CASES)/clk_only.lib --cell view_two_flop \
+	  --clocks 'clk ring_clk' > $(VIEW_CASES)/clk_only.log 2>&1; status=$$?; cat $(VIEW_CASES)/clk_only.log; \
+	if [ $$status -eq 0 ] || ! grep -q "clock ring_clk is a pin without 'clock : true'" $(VIEW_CASES)/clk_only.log || \
+	   ! grep -q '^view-arcs: .*input d_ring has no timing arc' $(VIEW_CASES)/clk_only.log || \
+	   ! grep -q '^view-arcs: .*output q_ring has no timing arc' $(VIEW_CASES)/clk_only.log; then \
+	  echo "case clk_only: view_arcs.py did not fail as expected (exit $$status)"; exit 1; \
+	fi; echo "case clk_only: failed as expected"
+	$(PYTHON) $(CHECKS_DIR)/view_arcs.py --lib $(VIEW_CASES)/both.lib --cell view_two_flop --clocks 'clk ring_clk'
+
+handoff: top-abstracts view-arcs-cases
 	@rm -f $(HANDOFF)/MANIFEST
 	$(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_COPY,$(level)))
 	@$(HANDOFF_TAKE); \
@@ -120,6 +155,10 @@ handoff: top-abstracts
 	  take $(HANDOFF)/top_views/$$file $(HANDOFF)/bsna_top/$$file; \
 	done
 	@rm -rf $(HANDOFF)/top_views
+	@status=0; $(foreach level,$(HANDOFF_LEVELS),for corner in slow fast typical; do \
+	  $(PYTHON) $(CHECKS_DIR)/view_arcs.py --lib $(HANDOFF)/$(level)/$(level)_$$corner.lib --cell $(level) \
+	    --clocks '$(VIEW_CLOCKS_$(level))' || status=1; \
+	done; ) exit $$status
 	@rm -rf $(HANDOFF)/flat_timing; mkdir -p $(HANDOFF)/flat_timing
 	@$(HANDOFF_TAKE); \
 	take $(CHECKS_BUILD)/flat_timing.rpt $(HANDOFF)/flat_timing/flat_timing.rpt; \

@@ -43,14 +43,23 @@ if {![regexp {^([0-9])_} [file tail $odb] -> stage]} {
 # at 0.56 of its slow figure, so the placed view takes 135 ps there. The
 # typical view of a placed block serves no step of the top's flow and
 # keeps the slow figure.
+# The top also has ring_clk (10 ns), which clocks the ring node and scan
+# chain 60: without it write_timing_model writes no arc for the ring ports
+# and ring_clk is no clock pin of the view. The partitions have clk only.
 set planned_insertion [dict get {slow 240 fast 135 typical 240} $corner]
-create_clock -name clk -period 889 [get_ports clk]
-if {$stage >= 4} {
-    set_propagated_clock [get_clocks clk]
-} else {
-    set_clock_latency $planned_insertion [get_clocks clk]
+set clocks [list clk 889]
+if {[llength [get_ports -quiet ring_clk]]} {
+    lappend clocks ring_clk 10000
 }
-set_clock_latency -source 0 [get_clocks clk]
+foreach {clock period} $clocks {
+    create_clock -name $clock -period $period [get_ports $clock]
+    if {$stage >= 4} {
+        set_propagated_clock [get_clocks $clock]
+    } else {
+        set_clock_latency $planned_insertion [get_clocks $clock]
+    }
+    set_clock_latency -source 0 [get_clocks $clock]
+}
 
 # A routed block is extracted here unless its own flow left a SPEF.
 set spef [file rootname $odb].spef
@@ -90,14 +99,14 @@ if {$corner eq "slow"} {
 }
 
 # Insertion inside the block at this corner: the mean and the latest
-# clock arrival over its registers, SRAMs aside as in sign-off's mean, or
+# clock arrival over its registers on clk, SRAMs aside as in sign-off's mean, or
 # the planned figure before the block has a tree. The top's trunks are
 # balanced to the slow corner's mean.
 sta::worst_slack_cmd max
 set sum     0.0
 set count   0
 set latest  0.0
-foreach pin [sta::all_registers -clock_pins] {
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
     if {[[[ord::get_db] findMaster [[[$pin instance] cell] name]] isBlock]} {
         continue
     }
