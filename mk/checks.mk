@@ -216,13 +216,34 @@ checks:
 # ----------------------------------------------------------------------------
 
 # From the power table of the slice's last whole sign-off run: each of its
-# eight SRAM instances against 3 mW.
+# eight SRAM instances against 3 mW, and its own power with the slice
+# configuration's power.macro_mw added against the 3 mW that static IR
+# assumes. The bad inputs of tests/cases come first: a table with one
+# instance at 1.2 mW and one with an instance at 3.2 mW must each fail with
+# its own line.
 SRAM_POWER_TABLE ?= $(call checks_signoff,slice)/power/instances.tsv
-.PHONY: sram-power
-sram-power:
+SRAM_POWER_CASES := $(CHECKS_BUILD)/sram_power_cases
+define SRAM_POWER_CASE_EXPECT
+	$(PYTHON) $(CHECKS_DIR)/sram_power.py --table $(ROOT)/tests/cases/$(2) --master $(CHECKS_SRAM) \
+	  --expect 8 --config signoff/bsna_slice.toml --report $(SRAM_POWER_CASES)/$(1).rpt \
+	  --csv $(SRAM_POWER_CASES)/$(1).csv > $(SRAM_POWER_CASES)/$(1).log 2>&1; status=$$?; \
+	grep '^sram-power:' $(SRAM_POWER_CASES)/$(1).log; \
+	if [ $$status -eq 0 ] || ! grep -Eq '$(3)' $(SRAM_POWER_CASES)/$(1).log; then \
+	  echo "case $(1): sram_power.py did not fail as expected (exit $$status)"; exit 1; \
+	fi; echo "case $(1): failed as expected"
+endef
+
+.PHONY: sram-power-cases sram-power
+sram-power-cases:
+	@rm -rf $(SRAM_POWER_CASES); mkdir -p $(SRAM_POWER_CASES)
+	@$(call SRAM_POWER_CASE_EXPECT,low,sram_power_low.tsv,^sram-power: 1 SRAM instances count less than 3.0 mW)
+	@$(call SRAM_POWER_CASE_EXPECT,over,sram_power_over.tsv,^sram-power: 1 SRAM instances over 3.0 mW)
+
+sram-power: sram-power-cases
 	@mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) $(CHECKS_DIR)/sram_power.py --table $(SRAM_POWER_TABLE) --master $(CHECKS_SRAM) \
-	  --expect 8 --report $(CHECKS_BUILD)/sram_power.rpt --csv $(CHECKS_BUILD)/sram_power.csv
+	  --expect 8 --config signoff/bsna_slice.toml \
+	  --report $(CHECKS_BUILD)/sram_power.rpt --csv $(CHECKS_BUILD)/sram_power.csv
 
 # ----------------------------------------------------------------------------
 # Flow timing of a routed level, as its ECO loads it
