@@ -155,7 +155,7 @@ during its reset.
      - 16 ``clk`` cycles
      - Lane and reference words are sampled from the fourth ``clk`` edge
        that samples ``rst_n`` high. The output stays invalid until an apply
-       with enable set.
+       with enable set is made after the reset.
    * - ``ring_rst_n``
      - ``ring_clk``
      - 8 ``ring_clk`` cycles

@@ -150,6 +150,8 @@ The reference stream gives the read BSN. At each reference start word the
 pacer computes r = ``ref_bsn`` minus depth (modulo 2^64), and the reference
 block's valid words 0 to 31 become read words 0 to 31 of block r. Reference
 valid words beyond the 32nd, or before the first start word, are not read. A
+reference start word before the 32nd word of the block being read ends that
+block, and the new block is read from its start word. A
 block is read only if the aligner was enabled when its reference start word
 reached the pacer (section 4). The previous read start for the flush rule is
 the last block that was read, so a read start after a time disabled compares
@@ -276,6 +278,8 @@ arrives                                 sampled at edge e+2 or later, with e as 
 Ring write during an apply              the apply carries the values captured when APPLY was written.
                                         The new value waits for the next apply.
 APPLY or COUNTER_CMD while busy         ignored, and the register keeps its value.
+Ring read and a change of the register  the read returns, in both halves, the value held before the edge
+                                        that samples the frame's high half.
 ======================================  ===============================================================
 
 3. Counters
@@ -368,18 +372,19 @@ start word sampled up to edge e+1 keeps the old configuration. The request
 crosses to ``clk`` through a two-flop synchronizer, so when edge A+1 falls
 within the setup time of edge e the capture can move one edge later. A start
 word sampled at exactly e+2 can then take either configuration, and one
-sampled at e+3 or later always takes the new one. Apply busy clears only
-after the acknowledge has returned to the ring domain, which is several
-``ring_clk`` cycles after edge e+2.
+sampled at e+3 or later always takes the new one. Apply busy clears at edge
+A+7, unless a main reset holds the request (section 5.1).
 
 4.4 Counter requests
 --------------------
 
 Writing COUNTER_CMD starts a request, sets counter busy and clears counter
 ready. The main domain reads the named counter of the named lane, clears it if
-bit 8 is set, and returns the value through a second handshake. COUNTER_DATA
-then holds the value, counter busy clears and counter ready is set. A request
-and an apply may be in flight together.
+bit 8 is set, and returns the value through a second handshake. With A the
+edge of ``ring_clk`` that samples the low half of the COUNTER_CMD frame and e
+as in section 4.3, COUNTER_DATA holds the value from edge A+4, and counter
+busy clears and counter ready is set together at edge A+7, unless a main
+reset holds the request. A request and an apply may be in flight together.
 
 5. Resets
 =========
@@ -393,10 +398,18 @@ every level leaves reset in the same cycle. A main reset returns the datapath,
 the tag tables (all entries empty, no window), the counters and the main copy
 of the configuration (depth 4, disabled, identity map) to their reset values.
 The output stays invalid until the next apply with enable set. The ring domain
-keeps running, and an apply or counter request in flight completes once the
-main reset ends. A counter request answered after a main reset returns the
-count since the reset ended, which may already hold events of the first
-lane words sampled after it (section 3).
+keeps running.
+
+Let a be the first rising edge of ``clk`` that samples ``rst_n`` low, and A
+and e as in sections 4.3 and 4.4. A main reset undoes an apply whose edge e
+is no later than edge a, although apply busy clears as usual. An earlier
+reset holds the request, and the apply takes effect when the reset ends. The
+configuration is therefore applied again after every main reset. A counter
+request returns the count from before a main reset if edge a is e+6 or
+later, and otherwise the count since the reset ended, which may already hold
+events of the first lane words sampled after it (section 3). The outputs may
+still give words of the pipeline at edges a+1 to a+3, and are idle from edge
+a+4.
 
 The minimum length of a main reset is 16 ``clk`` cycles, which covers the
 synchronizer, the reset stage and the flush of zeros through the output
@@ -415,7 +428,9 @@ counted at all.
 and by another two in the ``clk`` domain. A ring reset returns the ring
 registers to their reset values and sets the status bit ring reset, which stays
 until the next apply completes. The main domain keeps the configuration that
-it last applied, and the main side of both handshakes returns to idle, so a
+it last applied. An apply in flight at a ring reset may or may not take
+effect, and the ring reset bit of STATUS shows that it must be made again.
+The main side of both handshakes returns to idle, so a
 counter answer pending at the reset is discarded. Counter ready is set only by
 an answer to a request written after the reset. While the ring domain is in
 reset ``ring_out_frame`` and ``ring_out_data`` are low and frames are not
