@@ -131,3 +131,8 @@ stage_3,bsna_xbar,b6bd970 (clean clone; make -j2 signoff THREADS=7),6_final (sig
 stage_3,bsna_top,b6bd970 (clean clone; make -j2 signoff THREADS=7),5_1_grt,13.4,,9.99,0,,,,9.72% of M2 to M7; same as stage_2
 stage_3,bsna_top,b6bd970 (clean clone; make -j2 signoff THREADS=7),6_final (sign-off),37.5,,9.12,,0,3382.9,11121,make signoff's own run SIGNOFF PASS 30 checks (record included); 6_final.odb byte-identical to stage_2's; every project check passes but clock-report (domain 118.8 ps derated); make signoff wrote the hand-off and failed on clock-report alone
 mut_top_1,bsna_top,b9bb372 (testbench far blocks one edge later),bench and mutants,,,,,,,,signoff --only design bench coverage mutants: control mutants 19 of 20 and all 29 of 30; held_equal of lane 8 caught by +test=blocks
+slice_14,bsna_slice,a1b9990 flow (change D: clock_strays.tcl and clock_unbuffer.tcl),5_route (extraction SS),,,,,,,,late spread 36.7 ps nominal (1-99% 222.5-253.0 ps) against 43.6 in stage_3; change C (strays only) 35.7 ps; changes A (regate) and B (groups balancer) dropped (run record slice_14)
+top_10,bsna_top,a485ef4 flow on stage_3's views (not clean),4_cts (tree stage),,,,,,,,registers 471.1-495.2 ps (22.9) against 463.4-501.7 (36.5); routed before the clock ECO 33.7 against 47.1; after it 27.1 against 36.5; stopped in the ECO timing round (run record top_10)
+tree_1,bsna_slice,a485ef4 clone; slice databases up to routing from slice_14 change D (not clean),6_final (sign-off),3.2,,1.7,,0,,,SIGNOFF PASS 29 checks; IR 0.39%; 20.79 mW; utilization 53.6%; sign-off clock skew 35.9 ps (run record tree_1)
+tree_1,bsna_xbar,a485ef4 clone (not clean),6_final (sign-off),105.1,,8.1,,0,,,SIGNOFF PASS 28 checks; final database byte-identical to stage_3's
+tree_1,bsna_top,a485ef4 clone (not clean),6_final (flow timing after ECO),13.8,,6.6,,,,,no sign-off verdict (run stopped); make clock-report CHECKS_FROM=orfs: insertion 506.0 ps; late spread slices 36.6 crossbar 19.5 top 30.7; means 10.5; pins 5.3; domain 109.8 ps derated (run record tree_1)
