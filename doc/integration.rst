@@ -232,7 +232,9 @@ sign-off runs read. LEVEL stands for the level's name.
      - Liberty
      - Timing model at SS, FF and TT, each written with that corner alone
        loaded. Setup and hold constraints are single figures taken at an
-       input slew of 0 ps (section 8).
+       input slew of 0 ps (section 8). Each clock of the level is a clock
+       pin of the view (``clk``; at the top also ``ring_clk``), and every
+       other port has an arc to its clock, which ``make handoff`` checks.
    * - ``LEVEL.v``
      - Verilog
      - The final netlist with scan, as sign-off read it.
