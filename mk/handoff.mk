@@ -103,7 +103,8 @@ endef
 
 # Every clocked port of a level's Liberty view needs an arc to its clock,
 # and each clock of the level must be a clock pin of the view; a view
-# written without one of the level's clocks has neither. view_arcs.py is
+# written without one of the level's clocks has neither. The supply ports,
+# which the views give as input pins without arcs, are left out. view_arcs.py is
 # first run on the bad input: the view of tests/cases/view_two_flop.v
 # written with clk alone, as write_views.tcl wrote the top's views before it
 # created ring_clk, must fail, and the view written with both clocks must
@@ -111,6 +112,7 @@ endef
 VIEW_CLOCKS_bsna_slice := clk
 VIEW_CLOCKS_bsna_xbar  := clk
 VIEW_CLOCKS_bsna_top   := clk ring_clk
+VIEW_SUPPLIES          := VDD VSS
 VIEW_CASES             := $(CHECKS_BUILD)/view_cases
 
 .PHONY: view-arcs-cases
@@ -124,13 +126,14 @@ view-arcs-cases:
 	    > $(VIEW_CASES)/$$name.sta.log 2>&1 || { cat $(VIEW_CASES)/$$name.sta.log; exit 1; }; \
 	done
 	@$(PYTHON) $(CHECKS_DIR)/view_arcs.py --lib $(VIEW_CASES)/clk_only.lib --cell view_two_flop \
-	  --clocks 'clk ring_clk' > $(VIEW_CASES)/clk_only.log 2>&1; status=$$?; cat $(VIEW_CASES)/clk_only.log; \
+	  --clocks 'clk ring_clk' --supplies '$(VIEW_SUPPLIES)' > $(VIEW_CASES)/clk_only.log 2>&1; status=$$?; cat $(VIEW_CASES)/clk_only.log; \
 	if [ $$status -eq 0 ] || ! grep -q "clock ring_clk is a pin without 'clock : true'" $(VIEW_CASES)/clk_only.log || \
 	   ! grep -q '^view-arcs: .*input d_ring has no timing arc' $(VIEW_CASES)/clk_only.log || \
 	   ! grep -q '^view-arcs: .*output q_ring has no timing arc' $(VIEW_CASES)/clk_only.log; then \
 	  echo "case clk_only: view_arcs.py did not fail as expected (exit $$status)"; exit 1; \
 	fi; echo "case clk_only: failed as expected"
-	$(PYTHON) $(CHECKS_DIR)/view_arcs.py --lib $(VIEW_CASES)/both.lib --cell view_two_flop --clocks 'clk ring_clk'
+	$(PYTHON) $(CHECKS_DIR)/view_arcs.py --lib $(VIEW_CASES)/both.lib --cell view_two_flop --clocks 'clk ring_clk' \
+	  --supplies '$(VIEW_SUPPLIES)'
 
 handoff: top-abstracts view-arcs-cases
 	@rm -f $(HANDOFF)/MANIFEST
@@ -157,7 +160,7 @@ handoff: top-abstracts view-arcs-cases
 	@rm -rf $(HANDOFF)/top_views
 	@status=0; $(foreach level,$(HANDOFF_LEVELS),for corner in slow fast typical; do \
 	  $(PYTHON) $(CHECKS_DIR)/view_arcs.py --lib $(HANDOFF)/$(level)/$(level)_$$corner.lib --cell $(level) \
-	    --clocks '$(VIEW_CLOCKS_$(level))' || status=1; \
+	    --clocks '$(VIEW_CLOCKS_$(level))' --supplies '$(VIEW_SUPPLIES)' || status=1; \
 	done; ) exit $$status
 	@rm -rf $(HANDOFF)/flat_timing; mkdir -p $(HANDOFF)/flat_timing
 	@$(HANDOFF_TAKE); \

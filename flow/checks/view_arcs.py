@@ -10,7 +10,9 @@
 # one timing() group whose related_pin is one of those clocks (setup and
 # hold on inputs, clock-to-output on outputs). A port whose clock the view
 # was written without has no such group, so that at chip level its paths
-# would be unconstrained with no error. Stops on a file it can't read, an
+# would be unconstrained with no error. The level's supply ports (--supplies),
+# which write_timing_model writes as plain input pins where the database
+# has them, are left out and named in the result line. Stops on a file it can't read, an
 # unbalanced group, a missing cell or clock, or a view without pins.
 
 import argparse
@@ -100,6 +102,7 @@ def main():
     parser.add_argument("--lib", required=True, help="Liberty view")
     parser.add_argument("--cell", required=True, help="the level's cell in the view")
     parser.add_argument("--clocks", required=True, help="the level's clock ports, space-separated")
+    parser.add_argument("--supplies", required=True, help="the level's supply ports, space-separated")
     args = parser.parse_args()
 
     root = parse(args.lib)
@@ -108,6 +111,7 @@ def main():
         fail(f"{args.lib}: {len(cells)} cells named {args.cell}")
     cell = cells[0]
     clocks = args.clocks.split()
+    supplies = args.supplies.split()
     pins = {pin.name: pin for pin in walk(cell, "pin")}
     if not pins:
         fail(f"{args.lib}: cell {args.cell} has no pins")
@@ -123,6 +127,10 @@ def main():
     checked = 0
     for name, pin in sorted(pins.items()):
         if name in clocks:
+            continue
+        if name in supplies:
+            if pin.attributes.get("direction") != "input":
+                problems.append(f"supply {name} is not an input pin")
             continue
         direction = pin.attributes.get("direction")
         if direction is None:
@@ -145,8 +153,10 @@ def main():
         print(f"view-arcs: {args.lib}: {problem}")
     if problems:
         fail(f"{args.lib}: {len(problems)} problems in {args.cell} (clocks {' '.join(clocks)})")
+    present = [name for name in supplies if name in pins]
     print(f"view-arcs: {args.lib}: {checked} ports of {args.cell}, each with an arc to "
-          f"{' or '.join(clocks)}; every clock is a clock pin")
+          f"{' or '.join(clocks)}; every clock is a clock pin; supply pins left out: "
+          f"{' '.join(present) or 'none in the view'}")
 
 
 if __name__ == "__main__":
