@@ -9,7 +9,7 @@ bsna_slice,excepted_endpoints,0
 bsna_slice,exceptions,4
 bsna_slice,hold_slack_ns,0.005224
 bsna_slice,period_ns,0.889
-bsna_slice,power_mw,20.856
+bsna_slice,power_mw,32.7883
 bsna_slice,setup_slack_ns,0.00355
 bsna_slice,synth_cells,19613
 bsna_slice,timed_endpoints,13054
