@@ -234,7 +234,9 @@ sign-off runs read. LEVEL stands for the level's name.
        loaded. Setup and hold constraints are single figures taken at an
        input slew of 0 ps (section 8). Each clock of the level is a clock
        pin of the view (``clk``; at the top also ``ring_clk``), and every
-       other port has an arc to its clock, which ``make handoff`` checks.
+       other port has an arc to its clock, which ``make handoff`` checks,
+       except the supply pins and the inputs that nothing reads: at the
+       top, the 416 bits of ``rx_bsn`` above TAG_WIDTH, which have no arc.
    * - ``LEVEL.v``
      - Verilog
      - The final netlist with scan, as sign-off read it.

@@ -104,16 +104,34 @@ endef
 # Every clocked port of a level's Liberty view needs an arc to its clock,
 # and each clock of the level must be a clock pin of the view; a view
 # written without one of the level's clocks has neither. The supply ports,
-# which the views give as input pins without arcs, are left out. view_arcs.py is
-# first run on the bad input: the view of tests/cases/view_two_flop.v
-# written with clk alone, as write_views.tcl wrote the top's views before it
-# created ring_clk, must fail, and the view written with both clocks must
-# pass.
+# which the views give as input pins without arcs, are left out, and so are
+# the inputs that nothing in the level reads (at the top, the bits of rx_bsn
+# above TAG_WIDTH), which unread_inputs.tcl lists from the level's final
+# database; view_arcs.py fails where a listed input has an arc after all.
+# view_arcs.py is first run on bad inputs, the views of
+# tests/cases/view_two_flop.v: the view written with clk alone, as
+# write_views.tcl wrote the top's views before it created ring_clk, must
+# fail; the view written with both clocks must fail without the list of
+# unread inputs and with a list that names an input with an arc, and pass
+# with the right list.
 VIEW_CLOCKS_bsna_slice := clk
 VIEW_CLOCKS_bsna_xbar  := clk
 VIEW_CLOCKS_bsna_top   := clk ring_clk
 VIEW_SUPPLIES          := VDD VSS
 VIEW_CASES             := $(CHECKS_BUILD)/view_cases
+VIEW_UNREAD            := $(CHECKS_BUILD)/view_unread
+VIEW_ARCS              = $(PYTHON) $(CHECKS_DIR)/view_arcs.py --supplies '$(VIEW_SUPPLIES)'
+VIEW_CASE_ARCS         = $(VIEW_ARCS) --cell view_two_flop --clocks 'clk ring_clk'
+
+# $(call VIEW_CASE_FAILS,case,view,options,pattern,pattern): view_arcs.py on
+# the case's view must fail and print lines that match both patterns
+define VIEW_CASE_FAILS
+	@$(VIEW_CASE_ARCS) --lib $(VIEW_CASES)/$(2).lib $(3) > $(VIEW_CASES)/$(1).log 2>&1; status=$$?; \
+	cat $(VIEW_CASES)/$(1).log; \
+	if [ $$status -eq 0 ] || ! grep -q '$(4)' $(VIEW_CASES)/$(1).log || ! grep -q '$(5)' $(VIEW_CASES)/$(1).log; then \
+	  echo "case $(1): view_arcs.py did not fail as expected (exit $$status)"; exit 1; \
+	fi; echo "case $(1): failed as expected"
+endef
 
 .PHONY: view-arcs-cases
 view-arcs-cases:
@@ -125,15 +143,13 @@ view-arcs-cases:
 	  VIEW_CASE_OUT=$(VIEW_CASES)/$$name.lib $(STA) -no_init -no_splash -exit $(CHECKS_DIR)/view_case.tcl \
 	    > $(VIEW_CASES)/$$name.sta.log 2>&1 || { cat $(VIEW_CASES)/$$name.sta.log; exit 1; }; \
 	done
-	@$(PYTHON) $(CHECKS_DIR)/view_arcs.py --lib $(VIEW_CASES)/clk_only.lib --cell view_two_flop \
-	  --clocks 'clk ring_clk' --supplies '$(VIEW_SUPPLIES)' > $(VIEW_CASES)/clk_only.log 2>&1; status=$$?; cat $(VIEW_CASES)/clk_only.log; \
-	if [ $$status -eq 0 ] || ! grep -q "clock ring_clk is a pin without 'clock : true'" $(VIEW_CASES)/clk_only.log || \
-	   ! grep -q '^view-arcs: .*input d_ring has no timing arc' $(VIEW_CASES)/clk_only.log || \
-	   ! grep -q '^view-arcs: .*output q_ring has no timing arc' $(VIEW_CASES)/clk_only.log; then \
-	  echo "case clk_only: view_arcs.py did not fail as expected (exit $$status)"; exit 1; \
-	fi; echo "case clk_only: failed as expected"
-	$(PYTHON) $(CHECKS_DIR)/view_arcs.py --lib $(VIEW_CASES)/both.lib --cell view_two_flop --clocks 'clk ring_clk' \
-	  --supplies '$(VIEW_SUPPLIES)'
+	$(call VIEW_CASE_FAILS,clk_only,clk_only,--unread tests/cases/view_two_flop_unread.txt,\
+	  clock ring_clk is a pin without .clock : true.,^view-arcs: .*output q_ring has no timing arc)
+	@grep -q '^view-arcs: .*input d_ring has no timing arc' $(VIEW_CASES)/clk_only.log || \
+	  { echo "case clk_only: no line for input d_ring"; exit 1; }
+	$(call VIEW_CASE_FAILS,no_list,both,,^view-arcs: .*input d_unread has no timing arc,^view-arcs: .* 1 problems in)
+	$(call VIEW_CASE_FAILS,bad_list,both,--unread tests/cases/view_two_flop_unread_bad.txt,^view-arcs: .*input d_ring is listed as unread but has a timing arc,^view-arcs: .* 1 problems in)
+	$(VIEW_CASE_ARCS) --lib $(VIEW_CASES)/both.lib --unread tests/cases/view_two_flop_unread.txt
 
 handoff: top-abstracts view-arcs-cases
 	@rm -f $(HANDOFF)/MANIFEST
@@ -158,9 +174,15 @@ handoff: top-abstracts view-arcs-cases
 	  take $(HANDOFF)/top_views/$$file $(HANDOFF)/bsna_top/$$file; \
 	done
 	@rm -rf $(HANDOFF)/top_views
+	@rm -rf $(VIEW_UNREAD); mkdir -p $(VIEW_UNREAD)
+	@$(foreach level,$(HANDOFF_LEVELS),UNREAD_ODB=$(HANDOFF_RESULTS_$(level))/6_final.odb \
+	  UNREAD_OUT=$(VIEW_UNREAD)/$(level).txt $(OPENROAD) -no_init -no_splash -threads 1 -exit \
+	  $(CHECKS_DIR)/unread_inputs.tcl > $(VIEW_UNREAD)/$(level).log 2>&1 \
+	  && test -f $(VIEW_UNREAD)/$(level).txt && grep '^unread-inputs:' $(VIEW_UNREAD)/$(level).log \
+	  || { cat $(VIEW_UNREAD)/$(level).log; echo "handoff: no list of unread inputs of $(level)"; exit 1; }; )
 	@status=0; $(foreach level,$(HANDOFF_LEVELS),for corner in slow fast typical; do \
-	  $(PYTHON) $(CHECKS_DIR)/view_arcs.py --lib $(HANDOFF)/$(level)/$(level)_$$corner.lib --cell $(level) \
-	    --clocks '$(VIEW_CLOCKS_$(level))' --supplies '$(VIEW_SUPPLIES)' || status=1; \
+	  $(VIEW_ARCS) --lib $(HANDOFF)/$(level)/$(level)_$$corner.lib --cell $(level) \
+	    --clocks '$(VIEW_CLOCKS_$(level))' --unread $(VIEW_UNREAD)/$(level).txt || status=1; \
 	done; ) exit $$status
 	@rm -rf $(HANDOFF)/flat_timing; mkdir -p $(HANDOFF)/flat_timing
 	@$(HANDOFF_TAKE); \

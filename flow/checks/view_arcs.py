@@ -12,8 +12,13 @@
 # was written without has no such group, so that at chip level its paths
 # would be unconstrained with no error. The level's supply ports (--supplies),
 # which write_timing_model writes as plain input pins where the database
-# has them, are left out and named in the result line. Stops on a file it can't read, an
-# unbalanced group, a missing cell or clock, or a view without pins.
+# has them, are left out and named in the result line. So are the inputs
+# that nothing in the level reads (--unread, a list that unread_inputs.tcl
+# writes from the level's database), which have no register behind them and
+# so no arc; each of those must be an input pin of the view without an arc
+# to a clock, or the list is wrong and the view fails. Stops on a file it
+# can't read, an unbalanced group, a missing cell or clock, or a view
+# without pins.
 
 import argparse
 import re
@@ -103,6 +108,7 @@ def main():
     parser.add_argument("--cell", required=True, help="the level's cell in the view")
     parser.add_argument("--clocks", required=True, help="the level's clock ports, space-separated")
     parser.add_argument("--supplies", required=True, help="the level's supply ports, space-separated")
+    parser.add_argument("--unread", help="file of the level's input ports that nothing reads, one a line")
     args = parser.parse_args()
 
     root = parse(args.lib)
@@ -115,6 +121,13 @@ def main():
     pins = {pin.name: pin for pin in walk(cell, "pin")}
     if not pins:
         fail(f"{args.lib}: cell {args.cell} has no pins")
+    unread = set()
+    if args.unread is not None:
+        try:
+            with open(args.unread) as handle:
+                unread = {line.strip() for line in handle if line.strip()}
+        except OSError as error:
+            fail(f"{args.unread}: {error.strerror}")
 
     problems = []
     for clock in clocks:
@@ -139,10 +152,19 @@ def main():
         if direction not in ("input", "output", "inout"):
             problems.append(f"pin {name} has direction {direction}")
             continue
-        checked += 1
         related = {timing.attributes.get("related_pin") for timing in walk(pin, "timing")}
+        if name in unread:
+            if direction != "input":
+                problems.append(f"{direction} {name} is listed as an unread input")
+            elif related & set(clocks):
+                problems.append(f"input {name} is listed as unread but has a timing arc")
+            continue
+        checked += 1
         if not related & set(clocks):
             problems.append(f"{direction} {name} has no timing arc to {' or '.join(clocks)}")
+
+    for name in sorted(unread - set(pins), key=str):
+        problems.append(f"unread input {name} is no pin of {args.cell}")
 
     for bus in walk(cell, "bus"):
         bits = [name for name in pins if name.startswith(bus.name + "[")]
@@ -156,7 +178,8 @@ def main():
     present = [name for name in supplies if name in pins]
     print(f"view-arcs: {args.lib}: {checked} ports of {args.cell}, each with an arc to "
           f"{' or '.join(clocks)}; every clock is a clock pin; supply pins left out: "
-          f"{' '.join(present) or 'none in the view'}")
+          f"{' '.join(present) or 'none in the view'}; inputs that nothing reads left out: "
+          f"{len(unread) if args.unread is not None else 'no list given'}")
 
 
 if __name__ == "__main__":
