@@ -21,7 +21,7 @@ Item                 Value
 Outline              628 µm by 160 µm, origin at the south-west
 Signal layers        M1 to M7
 Supply layers        M8 and M9 mesh, VDD and VSS, one domain
-Cells as placed      134,734 (98,738 logic cells) and 32 SRAMs, stage_3
+Cells as placed      134,020 (98,738 logic cells) and 32 SRAMs, stage_4
 Kit                  ASAP7
 ===================  ==================================================
 
@@ -31,9 +31,11 @@ pitch) is fed at bumps over the block: VDD and VSS each on a 50 µm square
 pitch, the VSS array half a pitch off in x and y, with pads of 16 µm. The
 block keeps its static IR drop within 3% of the supply from those bumps,
 2.2% in the top's grid and 0.8% in each partition's. A chip grid with
-another bump plan must give the block at least the same feed. The SRAMs are estimated at 96 mW for the 32 instances, from
-their typical-only view, and the block's total comes from the sign-off power
-run on the workload.
+another bump plan must give the block at least the same feed. The SRAMs are
+estimated at 96 mW for the 32 instances, from their typical-only view. The
+static IR drop counts each SRAM at 3 mW or more (its own 1.56 to 1.69 mW
+on the workload and 1.5 mW added), and the block at 165.9 mW, the top's
+sign-off power of stage_4 with each slice at its own run's 32.79 mW.
 
 2. Ports
 ========
@@ -269,10 +271,10 @@ marks them as estimates.
 8. Known limits and open items
 ==============================
 
-Every level passes sign-off in the clean build stage_3 (run record
-stage_3, commit b6bd970), and flat timing passes in every mode and corner.
-The clock skew below is open at the figures of that build, and stands in
-the sign-off's list of pending items with its cause.
+Every level passes sign-off in the clean build stage_4 (run record
+stage_4), and flat timing passes in every mode and corner. The clock skew
+below is open at the figures of that build, and stands in the sign-off's
+list of pending items with its cause.
 
 .. list-table::
    :header-rows: 1
@@ -281,22 +283,27 @@ the sign-off's list of pending items with its cause.
    * - Item
      - Figure
    * - Clock skew
-     - 118.8 ps across the ``clk`` domain derated against 100 ps, and the
-       nominal shares missed inside the slices (60.7 to 61.4 ps), the
-       crossbar (37.3 ps) and among the top's registers (51.6 ps). The
-       partition clock pins lie within 9.2 ps and the insertion of 529.8
-       ps derated is within its 590 ps.
+     - 109.8 ps across the ``clk`` domain derated against 100 ps; late
+       spread 36.6 ps inside each slice and 30.7 ps among the top's
+       registers against 20 ps, and the groups' late means 10.5 ps apart
+       against 10 ps. The crossbar's late spread (19.5 ps), the partition
+       clock pins (within 5.3 ps) and the insertion of 506.0 ps derated
+       (at most 590 ps) are met.
+   * - Hold margin
+     - The slice alone holds +1.7 ps at FF, and flat timing reads +8.0 ps
+       inside each slice and +6.6 ps at the top. A later change to the
+       top's clock tree should be judged by flat timing at FF.
    * - Flat margin
-     - The worst flat setup is +5.2 ps at SS, inside ``u_slice0``, as in
-       the slice's own sign-off (+3.6 ps). The partition views take their
+     - The worst flat setup is +4.7 ps at SS, inside the slices, as in
+       the slice's own sign-off (+3.2 ps). The partition views take their
        constraints at 0 ps input slew (specification, section 5.6), so the
        top's own sign-off can read a path at a partition's boundary better
        than flat timing does. Flat timing, not the views, is the figure to
        use at the boundary.
 
 The registers that sample and drive the ports are the top's own. The mean
-clock arrival of the top's 3,994 registers from ``clk`` is 469.1 ps nominal
-at SS (492.5 ps derated late) in stage_3, and the link receivers and the
+clock arrival of the top's 3,994 registers from ``clk`` is 453.0 ps nominal
+late at SS in stage_4, and the link receivers and the
 adder chain balance to it (section 3).
 
 The flat timing reports in the hand-off give, for each mode and corner,

@@ -8,8 +8,9 @@ levels (top_07), with flat timing failing and the clock targets missed
 widely. Each class of miss was then fixed at its cause, and each has a run
 record of its own. This record lists the classes with the figure of the
 first pass, the fix and its records, and the figure of the clean build
-stage_3 (run record stage_3), in which every level gives SIGNOFF PASS in
-the runs of ``make signoff`` itself. Its figures are equal to stage_2's.
+stage_4 (run record stage_4), the build of the delivered flow, in which
+the slice and the crossbar give SIGNOFF PASS in the runs of ``make
+signoff`` itself and the top in its whole run on the renewed record.
 
 1. Classes
 ==========
@@ -21,7 +22,7 @@ the runs of ``make signoff`` itself. Its figures are equal to stage_2's.
    * - Class
      - First pass
      - Fix (run records)
-     - stage_3
+     - stage_4
    * - Top data flow (setup)
      - flat setup -120.9 ps into ``u_slice3`` (``rd_bsn``); top -71.4 ps
        after its ECO; ``cnt_ack`` -31.5 ps (top_07)
@@ -31,8 +32,8 @@ the runs of ``make signoff`` itself. Its figures are equal to stage_2's.
        in front of each slice with equal latency on every lane, reviewed
        as an architecture change (slice_stage). The scan ports of the
        eastern slices moved to the east edge (stage_2).
-     - flat setup +5.2 ps worst (inside ``u_slice0``); ``u_slice1 in`` to
-       ``u_slice3 in`` +79.0, +133.2 and +66.5 ps; top +37.5 ps
+     - flat setup +4.7 ps worst (inside the slices); ``u_slice1 in`` to
+       ``u_slice3 in`` +260.7, +223.6 and +120.2 ps; top +13.8 ps
    * - ECO timing against sign-off's
      - the top's ECO read 2,129 hold misses down to -91.6 ps where
        sign-off read 8 at -8.6 ps; the slice's ECO +0.5 ps where sign-off
@@ -52,19 +53,23 @@ the runs of ``make signoff`` itself. Its figures are equal to stage_2's.
        60 ps, with hold at their inputs met by delay cells (slice_13). The
        top's clock is a designed distribution of taps from the ``clk``
        port with a clock ECO on extraction (top_clock_1). Three attempts
-       on each skew row are recorded (clock_skew).
-     - insertion 529.8 ps (passes 590), partition pins 9.2 ps (passes 14);
-       skew inside the slices 60.7 to 61.4 ps, crossbar 37.3 ps, top
-       registers 51.6 ps, domain 118.8 ps derated, all still missed
-       (pending rows ``clock_insertion``, ``slice_clock_skew``,
-       ``xbar_clock_skew``); sign-off's clocks check passes at every level
+       on each skew row are recorded (clock_skew). Stray registers are
+       moved from branch nets to leaf nets, and the delay buffers of the
+       slice's macro tree taken out (slice_14, top_10).
+     - insertion 506.0 ps (passes 590), partition pins 5.3 ps (passes 14),
+       crossbar late spread 19.5 ps (passes 20); late spread 36.6 ps
+       inside each slice and 30.7 ps among the top's registers, late means
+       10.5 ps apart, domain 109.8 ps derated, still missed (pending rows
+       ``clock_insertion``, ``slice_clock_skew``); sign-off's clocks check
+       passes at every level
    * - Slice ports
      - setup -12.2 ps at SS on the ``rd_`` inputs, hold -20.5 ps at FF
        from ``rd_flush`` (slice_12)
      - The port registers stand in a box over their pins and hang on a
        two-level tree of their own, at the register mean at both corners
        (slice_13).
-     - slice setup +3.55 ps, hold +5.22 ps
+     - slice setup +3.2 ps, hold +1.7 ps; flat hold inside each slice
+       +8.0 ps at FF
    * - Budgets, version 2
      - version 1 alone
      - The single revision from the flat run of top_09 on version 1, with
@@ -90,7 +95,7 @@ the runs of ``make signoff`` itself. Its figures are equal to stage_2's.
      - The top's chains are stitched by placement, in rows of 10 um inside
        horizontal bands (top_08), and hold is repaired on the ECO's
        extraction.
-     - top hold +9.1 ps at FF; ``make scan-sim`` passes 61 chains
+     - top hold +6.6 ps at FF; ``make scan-sim`` passes 61 chains
    * - Function and test rows
      - surviving mutants, the crossbar's control mutants at a release,
        the counters' saturation and the apply rule at the ports
@@ -104,10 +109,11 @@ the runs of ``make signoff`` itself. Its figures are equal to stage_2's.
 2. What stays open
 ==================
 
-The clock skew rows stay pending, each after three recorded attempts
-(run record clock_skew, section 2). About 4% of every insertion, 15 to 18
-ps of each skew figure, is the kit's early analysis, which the
-specification's split of the skew does not provide for.
+The clock skew rows stay pending, each after at least three recorded
+attempts (run records clock_skew, section 2, slice_14 and top_10): the
+late spreads inside the slices and among the top's registers, the groups'
+late means and the domain skew. About 4% of every insertion, 17 to 20 ps
+of each group's skew, is the kit's early analysis.
 
 3. Not checked
 ==============

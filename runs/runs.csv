@@ -136,3 +136,8 @@ top_10,bsna_top,a485ef4 flow on stage_3's views (not clean),4_cts (tree stage),,
 tree_1,bsna_slice,a485ef4 clone; slice databases up to routing from slice_14 change D (not clean),6_final (sign-off),3.2,,1.7,,0,,,SIGNOFF PASS 29 checks; IR 0.39%; 20.79 mW; utilization 53.6%; sign-off clock skew 35.9 ps (run record tree_1)
 tree_1,bsna_xbar,a485ef4 clone (not clean),6_final (sign-off),105.1,,8.1,,0,,,SIGNOFF PASS 28 checks; final database byte-identical to stage_3's
 tree_1,bsna_top,a485ef4 clone (not clean),6_final (flow timing after ECO),13.8,,6.6,,,,,no sign-off verdict (run stopped); make clock-report CHECKS_FROM=orfs: insertion 506.0 ps; late spread slices 36.6 crossbar 19.5 top 30.7; means 10.5; pins 5.3; domain 109.8 ps derated (run record tree_1)
+stage_4,bsna_slice,"c092356 then 9cd1ac4 (clean clone, empty build; make -j2 signoff THREADS=7)",6_final (sign-off),3.22,,1.67,,0,3087.9,19613,"SIGNOFF PASS 29 checks (after the first run failed on record: power 32.79 mW with power.macro_mw 1.5 mW per SRAM, recorded 20.86); --release PASS 29 checks; IR 0.35% / 0.39%; sram-power least IR count 3.064 mW (run record stage_4)"
+stage_4,bsna_xbar,"c092356 then 9cd1ac4 (clean clone, empty build; make -j2 signoff THREADS=7)",6_final (sign-off),105.1,,8.05,,0,3171.4,18162,SIGNOFF PASS 28 checks; --release PASS 28 checks; figures equal to stage_3's
+stage_4,bsna_top,"dcc897c (same clone and build, from the top's tree on)",5_1_grt,17.2,,10.0,0,,,,8.27% usage; flow's timing at global route
+stage_4,bsna_top,"dcc897c (same clone and build, from the top's tree on)",6_final (sign-off),13.8,,6.63,,0,3298.0,11121,"make signoff's run SIGNOFF FAIL on record alone (29 checks passed: power 165.93 mW against 118.96, setup, cell area, wire length moved); record renewed at 5fccdab; IR 1.37% / 1.43%; flat timing pass (worst +4.7 ps setup inside the slices, +6.6 ps hold at the top); clock report fails (domain 109.8 ps derated)"
+stage_4,bsna_top,"5fccdab (second clone on stage_4's build; signoff run into a folder of its own)",6_final (sign-off),13.8,,6.63,,0,3298.0,11121,"SIGNOFF PASS 30 checks (record 18 of 18 with the renewed figures; DRC 70 minutes on 202 of 1008 windows; power 165.93 mW)"
