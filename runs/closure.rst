@@ -9,8 +9,8 @@ widely. Each class of miss was then fixed at its cause, and each has a run
 record of its own. This record lists the classes with the figure of the
 first pass, the fix and its records, and the figure of the clean build
 stage_4 (run record stage_4), the build of the delivered flow, in which
-the slice and the crossbar give SIGNOFF PASS in the runs of ``make
-signoff`` itself and the top in its whole run on the renewed record.
+every level gives SIGNOFF PASS in the runs of ``make signoff`` at commit
+5fccdab, and ``make signoff`` fails on the clock report alone.
 
 1. Classes
 ==========

@@ -141,3 +141,6 @@ stage_4,bsna_xbar,"c092356 then 9cd1ac4 (clean clone, empty build; make -j2 sign
 stage_4,bsna_top,"dcc897c (same clone and build, from the top's tree on)",5_1_grt,17.2,,10.0,0,,,,8.27% usage; flow's timing at global route
 stage_4,bsna_top,"dcc897c (same clone and build, from the top's tree on)",6_final (sign-off),13.8,,6.63,,0,3298.0,11121,"make signoff's run SIGNOFF FAIL on record alone (29 checks passed: power 165.93 mW against 118.96, setup, cell area, wire length moved); record renewed at 5fccdab; IR 1.37% / 1.43%; flat timing pass (worst +4.7 ps setup inside the slices, +6.6 ps hold at the top); clock report fails (domain 109.8 ps derated)"
 stage_4,bsna_top,"5fccdab (second clone on stage_4's build; signoff run into a folder of its own)",6_final (sign-off),13.8,,6.63,,0,3298.0,11121,"SIGNOFF PASS 30 checks (record 18 of 18 with the renewed figures; DRC 70 minutes on 202 of 1008 windows; power 165.93 mW)"
+stage_4,bsna_slice,"5fccdab (fresh clone on a copy of stage_4's build, no layout step rerun; make -j2 signoff THREADS=7)",6_final (sign-off),3.22,,1.67,,0,3087.9,19613,SIGNOFF PASS 29 checks (run record stage_4 section 5)
+stage_4,bsna_xbar,"5fccdab (fresh clone on a copy of stage_4's build, no layout step rerun; make -j2 signoff THREADS=7)",6_final (sign-off),105.1,,8.05,,0,3171.4,18162,SIGNOFF PASS 28 checks (run record stage_4 section 5)
+stage_4,bsna_top,"5fccdab (fresh clone on a copy of stage_4's build, no layout step rerun; make -j2 signoff THREADS=7)",6_final (sign-off),13.8,,6.63,,0,3298.0,11121,"SIGNOFF PASS 30 checks; --release PASS 30 checks (second clone); make signoff failed on clock-report alone; flow timing (eco-agreement func) setup +13.8 hold +10.0 ps (run record stage_4 sections 5 and 6)"

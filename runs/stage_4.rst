@@ -8,7 +8,10 @@ a485ef4), the top's hand-off views with ``ring_clk`` (commit 4dc17b0), and
 static IR at 3 mW per SRAM (commit b6e805a). It was started in a fresh
 clone of commit c092356 with build/ linked to an empty folder, and resumed
 in the same clone and build after a commit that renewed one recorded
-figure, as below.
+figure, as below. The same make was then run once more in a fresh clone of
+commit 5fccdab on a copy of that build, which judged every layout step up
+to date and ran every sign-off, check and the hand-off at that one commit
+(section 5).
 
 1. Course of the build
 ======================
@@ -92,8 +95,9 @@ figure, as below.
        49.9% utilization, 18,162 cells synthesized (15,280 logic cells,
        23,268 placed)
    * - ``bsna_top``
-     - in ``make signoff``: SIGNOFF FAIL, 29 checks passed, record
-       failed; whole run at 5fccdab: SIGNOFF PASS, 30 checks passed (DRC 70 minutes), record 18 of 18
+     - in ``make signoff`` at 5fccdab (section 5): SIGNOFF PASS, 30
+       checks; ``--release`` PASS, 30 checks (the first make's run
+       failed its record alone, as below)
      - setup +13.8 ps, hold +6.6 ps, drop 1.37% / 1.43% at the bumps,
        165.9 mW (each slice at 32.79 mW, the crossbar at 18.66 mW), 51.5%
        utilization, 11,121 cells synthesized (10,878 logic cells, 20,692
@@ -222,19 +226,70 @@ list of unread inputs. On the level views it read:
 The fast and typical views of each level read the same. The top's 416
 unread inputs are the bits of ``rx_bsn`` above TAG_WIDTH.
 
-5. Not run or not met
+5. make signoff at one commit
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Time (UTC)
+     - Step
+   * - 12-29 15:07
+     - ``make -j2 signoff THREADS=7`` in a fresh clone of 5fccdab, with
+       build/ linked to a copy of the build above and an empty HOME. No
+       step of synthesis or layout ran: each stamp follows its inputs'
+       content, and those are the same at 5fccdab.
+   * - 15:07 to 15:22
+     - crossbar SIGNOFF PASS, 28 checks; slice SIGNOFF PASS, 29 checks
+       (DRC 14 minutes each)
+   * - 15:22 to 16:35
+     - the partitions' views, up to date, then the top's whole sign-off: SIGNOFF PASS, 30 checks (DRC 73
+       minutes), record 18 of 18
+   * - 16:35 to 17:06
+     - four-state, scan-sim, sram-power, proofs and flat-timing pass;
+       clock-report fails; level-report passes
+   * - 17:06 to 17:08
+     - the hand-off (47 files, MANIFEST at commit 5fccdab); the make ended
+       with status 2 and ``signoff: failed: clock-report``
+
+Every figure of section 2 and 3 came out the same: the reports of flat
+timing, the clock report, the level report and the SRAM power are
+byte-identical to the first make's, and so is every file of the hand-off
+but the SPEF files, whose only difference is the date in their header.
+The MANIFEST gives each level's sign-off as PASS and each step as pass,
+clock-report aside.
+
+Beside it, in a second clone of 5fccdab on the first make's build,
+``signoff run signoff/bsna_top.toml --release`` into a folder of its own
+(15:28 to 16:41) gave SIGNOFF PASS with 30 checks, the same figures and
+record 18 of 18.
+
+6. Flow timing against sign-off
+===============================
+
+``make eco-agreement AGREE_MODE=func`` (spef_first, the ECO's order) on
+the final databases, in that second clone, gave the worst paths:
+
+.. code-block:: text
+
+   level    setup SS   hold FF   sign-off setup / hold
+   slice       +3.2      +1.6    +3.22 / +1.67
+   xbar      +105.1      +8.1    +105.1 / +8.05
+   top        +13.8     +10.0    +13.8 / +6.63
+
+The flow agrees with sign-off within 0.1 ps on the slice and the
+crossbar. At the top it reads hold 3.4 ps better than sign-off, the same
+difference as on stage_2 (run record eco_01, section 5).
+
+7. Not run or not met
 =====================
 
 - The clock report misses the late spreads of the slices and the top's
   registers, the late means and the domain skew, so ``make signoff``
-  failed at its end, as the pending rows say.
-- The top's whole sign-off inside ``make signoff`` failed on its record
-  check, whose figures were renewed afterwards; the hand-off's MANIFEST
-  gives that step as failed. The passing whole run was made outside
-  ``make signoff``, into a folder of its own.
-- ``make signoff`` was not run from one commit: it started at c092356,
-  stopped at the slice's record, and went on at 9cd1ac4 and then dcc897c
-  in the same clone and build.
-- The top's ``--release`` run was not made.
-- ``make eco-agreement`` was not run on this build.
-
+  failed at its end on that step alone, as the pending rows say.
+- The layout was not made from one commit in one run: the first make
+  started at c092356 and went on at 9cd1ac4 and dcc897c in the same clone
+  and build. The make at 5fccdab rebuilt no layout step, since their
+  inputs were the same; a make from an empty build/ at 5fccdab was not
+  run.

@@ -11,23 +11,23 @@ OpenROAD-flow-scripts as three levels: the aligner slice (`bsna_slice`,
 placed four times, 8 SRAMs each), the crossbar (`bsna_xbar`) and the top
 (`bsna_top`).
 
-**Current build: stage_4, one `make -j2 signoff THREADS=7` in a fresh
-clone with build/ linked to an empty folder** (run record stage_4). It
-started at commit c092356, stopped when the slice's record check failed on
-its power (32.79 mW with 1.5 mW added to each SRAM for static IR, against
-the recorded 20.86), and went on in the same clone and build at commit
-9cd1ac4, which renews that figure; from the top's clock tree step on it
-ran at commit dcc897c, whose changes since 9cd1ac4 are the hand-off's arc
-check and documents, no input of a layout step. The slice gives SIGNOFF PASS with 29 checks and the crossbar with 28 in
-the runs that `make signoff` made. The top's run there passed 29 checks
-and failed its record check alone, since the figures moved from stage_3's
-(power 165.9 mW with each slice at its own 32.79 mW, setup +13.8 ps
-against +37.5, cell area and wire length); `signoff run --record --only`
-renewed them (commit 5fccdab), and the top's whole sign-off run at that
-commit, in a folder of its own, gave SIGNOFF PASS with 30 checks passed (DRC 70 minutes among them) and its record check at 18 of 18. Flat timing passes in every
-mode and corner. The project's clock report fails on skew, so `make
-signoff` ran every step, wrote the hand-off with each step's result in its
-MANIFEST, and failed on the top's sign-off step and the clock report.
+**Current build: stage_4** (run record stage_4). Its layout was made by
+one `make -j2 signoff THREADS=7` in a fresh clone with build/ linked to an
+empty folder, started at commit c092356 and resumed in the same clone at
+9cd1ac4 and dcc897c after a recorded figure was renewed; no layout step
+changed between those commits. `make -j2 signoff THREADS=7` was then run
+again in a fresh clone of commit 5fccdab, with build/ linked to a copy of
+that build: every layout step was up to date by its inputs' content and
+none ran again, so every level's whole sign-off, the project's checks and
+the hand-off ran at that one commit. There the slice gives SIGNOFF PASS
+with 29 checks, the crossbar with 28 and the top with 30 (DRC and LVS
+included); flat timing, scan-sim, four-state, proofs, sram-power and
+level-report pass; the hand-off's arc check passes on all nine Liberty
+views; and `make signoff` fails on the clock report alone, which misses
+the skew shares (open items below). Each level's `--release` run gives
+SIGNOFF PASS on the same databases (slice 29, crossbar 28, top 30 checks,
+the top's at 5fccdab). The commits after 5fccdab change only documents
+and pictures.
 Every figure below comes from stage_4 unless it names another run.
 
 ![Routed top level](doc/images/top_route.png)
@@ -40,13 +40,13 @@ doc/images/slice_route.png.*
 
 ## Status
 
-The results of each level's whole sign-off run in stage_4:
+The results of each level's whole sign-off run in `make signoff` at commit 5fccdab, on stage_4's layout:
 
 | Level | Verdict | Setup, SS | Hold, FF | Static drop VDD / VSS | Power | Cells |
 |---|---|---|---|---|---|---|
 | `bsna_slice` | SIGNOFF PASS (29 checks); `--release` PASS | +3.2 ps | +1.7 ps | 0.35% / 0.39% | 32.79 mW (with 1.5 mW added to each SRAM) | 19,613 synthesized (18,145 logic cells), 53.6% utilization |
 | `bsna_xbar` | SIGNOFF PASS (28 checks); `--release` PASS | +105.1 ps | +8.1 ps | 0.40% / 0.45% | 18.66 mW | 18,162 synthesized (15,280 logic cells), 49.9% utilization |
-| `bsna_top` | make signoff's run: SIGNOFF FAIL on its record alone (29 checks passed, levels, DRC and LVS included); whole run at commit 5fccdab with the renewed record: SIGNOFF PASS (30 checks) | +13.8 ps | +6.6 ps | 1.37% / 1.43% at the bumps | 165.9 mW (each slice at 32.79 mW) | 11,121 synthesized (10,878 logic cells), 20,692 placed at the top; 98,738 logic cells in all levels |
+| `bsna_top` | SIGNOFF PASS (30 checks, levels, DRC and LVS included); `--release` PASS | +13.8 ps | +6.6 ps | 1.37% / 1.43% at the bumps | 165.9 mW (each slice at 32.79 mW) | 11,121 synthesized (10,878 logic cells), 20,692 placed at the top; 98,738 logic cells in all levels |
 
 Open items:
 
@@ -64,8 +64,6 @@ Open items:
   the 4 to 6 ps by which flat timing had read worse than the slice alone.
   In stage_4's flat timing the slices read better than alone (+8.0 ps at
   FF), and every flat hold check passes; the margin is thin, not missed.
-- The top's `--release` run was not made on stage_4 (the slice's and the
-  crossbar's passed).
 
 Changes since release 1.0: the slice stage E2b (latency 10 cycles, the
 on-time and early limits one edge later, interface specification,
@@ -104,7 +102,7 @@ release_2's crossbar (run record clock_skew, section 4).
 | Clock-pin slew, TT | at most 60 ps (sign-off's bar) | 43.5 ps worst flat | `make clock-report`, stage_4 |
 | Top congestion | no overflow | 0 overflow at global route, 8.27% usage | stage_4 |
 | Testbench coverage, mutants | 90% lines and branches; 85% and 70% mutants | pass at every level | stage_4 |
-| Sign-off in every mode and corner | SIGNOFF PASS | slice PASS, crossbar PASS; top SIGNOFF PASS (30 checks) | stage_4 |
+| Sign-off in every mode and corner | SIGNOFF PASS | slice, crossbar and top SIGNOFF PASS, `--release` too | stage_4 |
 
 The project's own checks ran inside `make signoff` as its steps, each
 with its result in the hand-off's MANIFEST: `make flat-timing` passes
@@ -114,13 +112,15 @@ found), `make four-state` passes, `make proofs` passes (each proof also
 fails on its broken copy), `make sram-power` passes (worst 1.688 mW of the
 3.0 mW cap; least IR count 3.064 mW of the 3.0 mW assumed) and `make
 level-report` passes (SLVT share 8.6% in the slice, 18.1% in the crossbar and 3.1% at the top, at most 28; utilization 53.6% and 49.9%; channels 9.1 to 11.7 um, at most 12; latency 10 cycles). `make clock-report` fails on the skew shares. `make
-handoff` wrote 47 files and a MANIFEST naming commit dcc897c and each step's result; its arc check failed on its three bad cases as it must and then passed on all nine Liberty views (the slice's 788 ports, the crossbar's 2,164, and the top's 3,012 with `clk` and `ring_clk` as clock pins, its 416 unread bits of `rx_bsn` left out).
+handoff` wrote 47 files and a MANIFEST naming commit 5fccdab and each step's result (every step passes but clock-report); its arc check failed on its three bad cases as it must and then passed on all nine Liberty views (the slice's 788 ports, the crossbar's 2,164, and the top's 3,012 with `clk` and `ring_clk` as clock pins, its 416 unread bits of `rx_bsn` left out).
 
 The flow's own timing of each routed level, read as its ECO reads it in
 sign-off's func mode (`make eco-agreement AGREE_MODE=func`), agreed with
-sign-off's within 0.4 ps on the slice and the crossbar and within 3.4 ps
-on the top, on stage_2's databases (run record eco_01, section 5); it was
-not run on stage_4. The misses of the first full pass are listed class by
+sign-off's on stage_4's databases within 0.1 ps on the slice (setup +3.2,
+hold +1.6 ps) and the crossbar (+105.1, +8.1 ps); on the top setup
+agreed (+13.8 ps) and the flow read hold 3.4 ps better (+10.0 against
++6.6 ps), as on stage_2 (run record eco_01, section 5; run record stage_4,
+section 6). The misses of the first full pass are listed class by
 class, with their fixes, in run record closure.
 
 Budgets: version 2 is the default, the single revision from the flat run
