@@ -158,8 +158,8 @@ needs the Debian package `rumur`.
 | `python3 doc/build.py` | the documents as HTML under `build/doc` |
 
 `build/` holds every result and is never committed. On a clean checkout of
-commit 5fccdab, with an empty HOME, `.ci/run` passed in 917 s on 6 cores
-(`CI_CORES=6`); the later commits change only documents.
+commit 7f710f0, with an empty HOME, `.ci/run` passed in 677 s on 12 cores
+(`CI_CORES=12`); the later commit changes only this paragraph.
 
 `make signoff` stops when a partition's sign-off fails. From the top's
 whole sign-off on, every step runs even when one before it failed: the
