@@ -14,8 +14,8 @@ placed four times, 8 SRAMs each), the crossbar (`bsna_xbar`) and the top
 **Current build: stage_4** (run record stage_4). Its layout was made by
 one `make -j2 signoff THREADS=7` in a fresh clone with build/ linked to an
 empty folder, started at commit c092356 and resumed in the same clone at
-9cd1ac4 and dcc897c after a recorded figure was renewed; no layout step
-changed between those commits. `make -j2 signoff THREADS=7` was then run
+9cd1ac4 and dcc897c after a recorded figure was renewed; no input of a
+layout step changed between those commits. `make -j2 signoff THREADS=7` was then run
 again in a fresh clone of commit 5fccdab, with build/ linked to a copy of
 that build: every layout step was up to date by its inputs' content and
 none ran again, so every level's whole sign-off, the project's checks and
@@ -64,6 +64,10 @@ Open items:
   the 4 to 6 ps by which flat timing had read worse than the slice alone.
   In stage_4's flat timing the slices read better than alone (+8.0 ps at
   FF), and every flat hold check passes; the margin is thin, not missed.
+- No `make signoff` has run from an empty build/ at one commit: stage_4's
+  layout was begun at c092356 and went on at 9cd1ac4 and dcc897c, and the
+  make at 5fccdab rebuilt no layout step, since their inputs' content was
+  the same.
 
 Changes since release 1.0: the slice stage E2b (latency 10 cycles, the
 on-time and early limits one edge later, interface specification,
@@ -159,7 +163,7 @@ needs the Debian package `rumur`.
 
 `build/` holds every result and is never committed. On a clean checkout of
 commit 7f710f0, with an empty HOME, `.ci/run` passed in 677 s on 12 cores
-(`CI_CORES=12`); the later commit changes only this paragraph.
+(`CI_CORES=12`); the later commits change only the README.
 
 `make signoff` stops when a partition's sign-off fails. From the top's
 whole sign-off on, every step runs even when one before it failed: the
